@@ -1,0 +1,307 @@
+Hesdin-SCE specification
+========================
+
+Hesdin-SCE is the sumcheck engine of the prover die. The die has 32 of them, one beside each HBM3E pseudo-channel. An engine takes one slice from its channel and runs the ten local rounds of a degree-two sumcheck on it. The block is one flat level named ``sce``, built in ASAP7 at 1.125 GHz, with about 50,000 placed cells and eight 256x128 single-port SRAMs (``fakeram_256x128``, 16.72 x 84 um, all pins on one long edge in M4).
+
+A slice is two multilinear tables, f and g, of 1,024 entries each over the base field. The engine streams them in at 32 bytes a cycle, sums and folds them round by round, sends each round's two values out, waits for the round's challenge, and finally sends the two fully folded values f* and g*. The ports and registers are specified in the Hesdin-SCE interface specification. The die's side of clocks, resets and power is in the Hesdin-SCE integration notes.
+
+Arithmetic
+----------
+
+Base elements are 32-bit words in Montgomery form over p = 2^31 - 2^27 + 1 (0x78000001), with R = 2^32. The value x is held as x R mod p. A word is canonical when it is below p. An extension element of F_p[x]/(x^4 - 11) is four coefficients in a 128-bit word, coefficient c in bits 32c+31:32c.
+
+Every word that enters the block, on the stream or the challenge port, is reduced below p on entry. Words from p to 2^32 - 1 exist, so a word may need p or 2p taken off. Each such word is counted in the NONCANONICAL register. Every operand inside the block is then canonical.
+
+Every value that leaves the block is canonical and in Montgomery form, the same form as the stream and the challenges. The result port never converts to plain integers. For example, with f[0] = g[0] = 268,435,454 (1 in Montgomery form) and every other entry 0, round 1's s(0) is the field value 1, and the port sends 268,435,454. A consumer that wants plain integers multiplies by R^-1 mod p itself.
+
+Products and sums
+~~~~~~~~~~~~~~~~~
+
+A lane multiplies two 32-bit words into a 64-bit product. When the term wraps past x^3 in an extension product, the product is multiplied by 11. The result is added into a 78-bit accumulator without reduction. The width holds the worst sum with operands up to 2^32 - 1. Coefficient 0 of an extension product adds one plain and three wrapped terms, at most 34 x 2^64, and round 2 adds 256 of them into one accumulator, which stays below 2^77.1.
+
+Coefficient c of an extension product a b is the sum of a_i b_j over i + j = c, plus 11 times the sum over i + j = c + 4. Lane c forms coefficient c. In step t (0 to 3) of a product it multiplies a_t by b_((c - t) mod 4), and by 11 when t > c.
+
+Montgomery reduction
+~~~~~~~~~~~~~~~~~~~~
+
+The shared reducer maps a 78-bit sum S to S x 2^-32 mod p, canonical. It follows Montgomery Multiplication with a Serial to Parallel Multiplier, section 3, Algorithm 1, with the constant -p^-1 mod 2^32 = 0x77FFFFFF = 2^31 - 2^27 - 1. The first step takes m = S x 0x77FFFFFF mod 2^32 and t = (S + m p) / 2^32, which lies below 2^46 + p. The second step brings t below p with a quotient estimate and a conditional subtraction. Both constants have three signed digits, so both constant products are shift-and-add.
+
+The directed cases below are carried by the model and by the reducer's unit bench. S = 1 also reaches the result port, as slice 2 of the test cases shows.
+
+=============  ===================
+S              Reducer output
+=============  ===================
+0              0
+1              943,718,400
+p              0
+2^64 - 1       given by the model
+2^78 - 1       given by the model
+=============  ===================
+
+A fold result f0 + r (f1 - f0) is formed by preloading f0 x 2^32 into the accumulator ahead of the products, so one reduction gives the canonical result.
+
+Differences (f1 - f0) are formed mod p and are canonical.
+
+Data formats
+------------
+
+Stream
+~~~~~~
+
+A slice is exactly 256 beats on ``strm_data``. Beat k, for k = 0 to 255, carries f[4k..4k+3] in bits 127:0 and g[4k..4k+3] in bits 255:128, element 4k+e in bits 32e+31:32e of its half.
+
+Challenges
+~~~~~~~~~~
+
+Challenge r_k is one extension element on ``chal_data``. It folds the tables after round k, so r_1 to r_10 arrive once per round.
+
+Results
+~~~~~~~
+
+Each round sends two beats on ``res_data``, its polynomial's value at 0, s_k(0), and then its leading coefficient. After the final fold the engine sends f* and then g*, the last with ``res_last``. A slice therefore sends 22 beats. Round 1's two values are base elements, sent with coefficients 1 to 3 at zero.
+
+Rounds and schedule
+-------------------
+
+Variables are bound lowest index first. Round k sums over the pairs (2j, 2j+1) of the current tables. s_k(0) collects f[2j] g[2j], and the leading coefficient collects (f[2j+1] - f[2j]) (g[2j+1] - g[2j]). After challenge r_k the tables fold to f'[j] = f[2j] + r_k (f[2j+1] - f[2j]), and g alike. After round 10 the tables have two entries, and the final fold with r_10 leaves f* and g*.
+
+The engine makes one pass over its banks per round. Each pass reads the tables of the previous pass, folds them with the last challenge, writes the folded tables, and sums over their pairs in the same pass. The fold's results go to the write bus and also back to the lanes as operands of the sum products.
+
+==============  ===========================================================================  ===============  =====  ======
+Pass            Work per output pair                                                         Cycles per pair  Pairs  Cycles
+==============  ===========================================================================  ===============  =====  ======
+Round 1         two pairs per beat, four base products                                       0.5              512    256
+Round 2         four base-by-extension folds (1 cycle each), two extension products (4 each)  12               256    3,072
+Rounds 3 to 10  four extension folds (4 each), two extension products (4 each)               24               255    6,120
+Final fold      f* and g* after r_10                                                                                 8
+Fill and drain  about 35 per pass                                                                             11     385
+Slice                                                                                                                about 9,841
+==============  ===========================================================================  ===============  =====  ======
+
+The slice limit is 11,000 cycles at four lanes, not counting waits for challenges, so the plan has about 10% in hand. The measured figure and its breakdown by round are in the verification section.
+
+Round 1
+~~~~~~~
+
+Round 1 runs at the stream's rate, one beat per cycle, and never stalls the stream. Lanes 0 and 2 form f[2j] g[2j] for the beat's two pairs, and lanes 1 and 3 form the products of the differences. Lanes 0 and 2 add into their s(0) accumulators, lanes 1 and 3 into their leading-coefficient accumulators. At the same time the beat's f word and g word are written to two banks over the two write buses. After the last beat the sum tree adds lane 0's accumulator to lane 2's and lane 1's to lane 3's, and the reducer turns the two sums into the round's results.
+
+Round 2
+~~~~~~~
+
+Round 2 reads the base slice and folds it with r_1. Output pair j needs f'[2j], f'[2j+1], g'[2j] and g'[2j+1], which come from base words f word j and g word j. Each of these folds is base times extension, so lane c multiplies coefficient c of r_1 by the base difference, with f0 x 2^32 preloaded in lane 0 only. A fold takes one cycle on the four lanes.
+
+One pair takes a 12-cycle frame:
+
+=======  =====================================================
+Cycles   Lane work
+=======  =====================================================
+0 to 3   folds f'[2j], f'[2j+1], g'[2j], g'[2j+1] of pair j
+4 to 7   s(0) product f'[2j-2] g'[2j-2] of pair j-1
+8 to 11  leading product of pair j-1
+=======  =====================================================
+
+Rounds 3 to 10
+~~~~~~~~~~~~~~
+
+From round 3 on, the tables are extension elements, one per word, and a fold is an extension product of r by the difference, four cycles on the four lanes. One pair takes a 24-cycle frame:
+
+========  ============================================
+Cycles    Lane work
+========  ============================================
+0 to 3    fold f'[2j] from f[4j] and f[4j+1]
+4 to 7    fold f'[2j+1] from f[4j+2] and f[4j+3]
+8 to 11   fold g'[2j]
+12 to 15  fold g'[2j+1]
+16 to 19  s(0) product of pair j-1
+20 to 23  leading product of pair j-1
+========  ============================================
+
+Sums run one pair late
+~~~~~~~~~~~~~~~~~~~~~~
+
+The loop from the operand register through the multiplier, the accumulator, the reducer and the difference back to the lanes takes at least eight cycles. So the sums of pair j run one pair late, in the slots between the folds of pair j+1, and a buffer beside the lanes holds two pairs' fold results. Run straight after their own folds they would cost 17 and 27 cycles per pair, about 11,800 cycles a slice. Each pass ends with a drain frame that carries its last pair's sums and the reductions of the round's sums.
+
+Final fold
+~~~~~~~~~~
+
+After r_10 the engine reads the two-entry tables, folds f and then g (four cycles each), and sends f* and g* on the result port.
+
+Handshakes between rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The result port sends s_k(0) and then the leading coefficient. ``chal_ready`` rises in the cycle after the round's second result beat is accepted, and falls in the cycle after a challenge is taken, so it is high exactly while the engine waits. A cycle with ``chal_ready`` high and ``chal_valid`` low is a challenge wait. The next pass starts as soon as the challenge is taken. After g* is accepted, ``strm_ready`` rises for the next slice, so the next slice's first beat is accepted only after the current slice's last result beat.
+
+Banks
+-----
+
+The eight banks hold 2,048 words. The base layout packs four elements in a word, so the base slice takes 512 words. The extension layout holds one element per word.
+
+========  ===================  ======  ==================================================
+Region    Rows in every bank   Words   Holds
+========  ===================  ======  ==================================================
+A         0 to 63              512     base slice, then the output of rounds 3, 5, 7, 9
+B         64 to 191            1,024   output of rounds 2, 4, 6, 8, 10
+spare     192 to 255           512     unused
+========  ===================  ======  ==================================================
+
+Skewed map
+~~~~~~~~~~
+
+Both tables are spread over all eight banks. Table t is 0 for f and 1 for g.
+
+=============================  ====================  =========================================
+Layout                         Bank                  Row
+=============================  ====================  =========================================
+base, word k of table t        (k + 4t) mod 8        32t + k div 8
+extension, element m, region A (m + 4t) mod 8        32t + m div 8
+extension, element m, region B (m + 4t) mod 8        64 + 64t + m div 8
+=============================  ====================  =========================================
+
+Round 1 writes f word k and g word k in the same cycle, to banks k mod 8 and (k + 4) mod 8. Round 2 reads f word j and g word j together, in the same two banks. A fold from round 3 on reads elements 2m and 2m + 1 of one table together, which lie in neighbouring banks. The write slots of each pass are placed in the frame so that a write never meets a read of the same bank in one cycle. An assertion in the sequencer fails if a bank gets two requests in one cycle.
+
+A pass reads the words that the previous pass wrote. A read may be issued only after every write of the previous pass has reached the array, and a second assertion checks that spacing. In practice the round's results, the challenge wait and the new pass's first read lie between them. The SRAM has no write mask, so every write is a whole word.
+
+Operand network
+---------------
+
+A read is addressed at edge 0 by the sequencer's address register. The SRAM clocks it at edge 1. The bank's read register R1, beside the SRAM pins, takes it at edge 2, the crossbar's output register R2 at the centre at edge 3, and the lane's operand register at edge 4. That is the four-cycle bound of the requirements, and the schedule is built on exactly four. R1 to R2 carries the long wire and the 8:1 word select. R2 to the operand register forms the differences, picks the element or coefficient and rotates it. R2 holds its word for the four cycles of a fold, so one read serves all four steps.
+
+The SRAM's timing view is typical-only, so it is derated by 10% both ways at every corner, late 1.10 for setup and early 0.90 for hold (0.240 and 0.196 ns clock-to-output).
+
+Writes use two 128-bit write buses from the centre to every bank. In round 1 bus 0 carries the beat's f word and bus 1 its g word, both from the stream unpacker. From round 2 on bus 0 carries the reducer's output and bus 1 is idle. A 2:1 select at the root of bus 0 picks the source, and each bank selects one of the two buses.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+================  ===========================================================
+Stage             Work
+================  ===========================================================
+operand           operand registers, loaded at edge 4 of the read
+multiply          three stages, 32 x 32 to 64 bits (``sce_multiplier``)
+times 11          product or 11 times product, by the step's wrap flag
+accumulate        78-bit add into the fold, s(0) or leading accumulator
+reduce            four stages in the shared reducer (``sce_reducer``)
+================  ===========================================================
+
+Units
+-----
+
+=====================  ==========================================================================================
+Module                 Unit
+=====================  ==========================================================================================
+``sce``                top level, pins and wiring only
+``sce_stream_unpack``  stream input register, canonical check, round-1 operands and differences, write words
+``sce_bank_seq``       round state, schedule, skewed map, bank and lane enables, challenge and result handshakes
+``sce_bank``           one SRAM wrapper with its R1 register and write select
+``sce_sram_256x128``   the only module that names ``fakeram_256x128``
+``sce_xbar``           R2 word select, differences, element pick and coefficient rotator
+``sce_lane``           operand registers, multiplier, times 11, the three 78-bit accumulators
+``sce_multiplier``     pipelined 32 x 32 multiplier
+``sce_fold_buffer``    the two-pair buffer of fold results beside the lanes, and the sum operands
+``sce_sum_tree``       cross-lane sums of round 1 and the reducer's input select
+``sce_reducer``        Montgomery reducer, four coefficient channels, one extension element per cycle
+``sce_status``         status counters in the core_clk domain and the cfg_clk phase
+``sce_axil_regs``      AXI4-Lite registers, in the cfg_clk domain
+``sce_clock_gate``     wrapper of the kit's ICG cell, test enable from ``scan_en``
+``sce_reset_sync``     two-stage reset synchronizer with a test-mode bypass
+=====================  ==========================================================================================
+
+``LANES`` is a parameter of ``sce``. The schedule above is built for four lanes, and the first synthesis decides between 4 and the accepted fallback of 2 by the nearer cell count to 50,000. With two lanes the slice takes about 19,400 cycles. The decision is recorded in the run records.
+
+The stream unpacker needs no skid buffer. ``strm_ready`` depends only on the sequencer's state and ``strm_valid``, and round 1 never stalls inside the block, so a beat is never offered that the block cannot take.
+
+Clocks
+------
+
+=========  ================================  =========  =============================  ==============================
+Clock      Source                            Period     Setup and hold uncertainty     Drives
+=========  ================================  =========  =============================  ==============================
+core_clk   port                              0.8889 ns  25 ps, 8 ps                    everything but the AXI4-Lite registers
+cfg_clk    port, divide-by-two of core_clk   1.7778 ns  50 ps, 8 ps                    AXI4-Lite registers
+=========  ================================  =========  =============================  ==============================
+
+The die delivers cfg_clk rising with every second rising edge of core_clk. The constraints declare it a generated clock of core_clk at its port, so paths between the two domains are single-cycle paths at 0.8889 ns and need no synchronizer. The die must keep the skew between the two clock ports within 15 ps, and the constraints add those 15 ps to the setup and hold uncertainty between the two clocks, in both directions. The two trees are built separately and balanced in the clock tree stage.
+
+Phase of cfg_clk
+~~~~~~~~~~~~~~~~
+
+Timing alone does not match the rates. A value that the core domain holds for one cycle is missed by cfg_clk half the time, and a one-cycle cfg strobe is seen on two core edges. So the core domain tracks the phase of cfg_clk.
+
+A cfg_clk flop toggles at every cfg edge. The core domain samples it at every core edge and keeps the previous sample too. The core also keeps a phase flop that alternates every core cycle and says whether the current core cycle ends on a cfg edge. When the two samples differ, the current core cycle ends on a cfg edge, and the phase flop is realigned to that. Neither domain's reset stops or clears the phase flop, so it keeps the right phase while the cfg domain is in reset and its toggle stands still.
+
+There are no core-to-cfg events. Every counter of core events counts on core_clk in ``sce_status``, and the cfg domain reads the counters as plain synchronous values. The only cfg-to-core strobe is a counter clear, which the cfg domain holds for one cfg cycle and the core acts on once, in the core cycle that ends on the next cfg edge. A clear and an increment in the same core cycle leave the counter at that cycle's increment.
+
+Resets
+------
+
+Each domain has its own reset, ``core_rst_n`` and ``cfg_rst_n``. Both are active low and may change at any time at the pin. Each passes a two-stage synchronizer in its own domain and is then used as a synchronous reset. In test mode the synchronized resets are held inactive.
+
+A domain is in reset from the rising edge of its own clock at which the synchronized reset first acts, the third after the pin falls, until the first edge after the synchronized reset releases. Throughout that window the domain's ready and valid outputs are low, so its ports accept nothing. Every control register of a domain takes its reset value at the first edge of the window. Datapath registers have no reset and their contents are ignored until they are written again.
+
+=========  ==========================================  ==================================================================================
+Reset      Minimum length at the pin                   What the other domain sees
+=========  ==========================================  ==================================================================================
+core       4 core_clk cycles                           The cfg domain keeps running. Core status registers read as their reset values.
+cfg        4 cfg_clk cycles (8 core_clk cycles)        The core keeps running its slice. A clear already taken by the core still acts.
+=========  ==========================================  ==================================================================================
+
+The minimum covers the two synchronizer stages and one edge of reset, with one edge of margin for a pin that falls close to an edge. Both resets may be asserted together.
+
+A core reset abandons the slice in progress. After it the engine waits for the first beat of a new slice, and any beat, challenge or result transferred before the window belongs to the abandoned slice, so the die resets the neighbours on those ports with the engine. A cfg reset aborts the AXI4-Lite transaction in progress, and an accepted write gets no response, so the die resets the AXI4-Lite manager with it.
+
+Modes and scan
+--------------
+
+=====  ====================================  =======  =========
+Mode   Clocks                                scan_en  test_mode
+=====  ====================================  =======  =========
+func   core_clk 0.8889 ns, cfg_clk 1.7778 ns  0        0
+shift  both 5.0 ns (200 MHz), in phase       1        1
+=====  ====================================  =======  =========
+
+In shift mode the die bypasses its divider, so cfg_clk is the same 200 MHz clock as core_clk, and the shift constraints declare it so. The design is fully scanned in 16 chains, balanced to within one flop. ASAP7's SDFH flops have only QN, so chains invert. A chain that passes between cfg_clk and core_clk flops gets a lockup latch, and no chain ends on a synchronizer's first stage. Clock gates sit on every lane's enable and every bank's read register, and their test enable is ``scan_en``. The RTL declares ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en`` and ``test_mode``, with ``scan_out`` tied low until the chains are stitched in the layout.
+
+Floorplan
+---------
+
+The core is sized for 46% utilization, counting standard cells and the eight SRAMs (11,236 um2) over the core area. The outline, the channels and the pin plan are derived in the flow settings from the first synthesis and are recorded in the run records.
+
+The banks stand upright in four pairs at the corners. The two SRAMs of a pair face each other across a channel of about 15 um, which holds the R1 registers and write selects, and must stay at least 14 um wide so that its rows get taps. North pairs are MY and R0, which puts the read-data pins at the bottom, toward the centre. South pairs are R180 and MX, which puts them at the top. The logic fills the cross between the pairs. The west arm takes the stream, the centre holds the crossbar and the four lanes, the east arm holds the reducer, the sum tree and the result and challenge registers, and the south arm holds the AXI4-Lite registers.
+
+The die's voltage and thermal monitor sits in a 20 x 20 um keep-out in the southeast corner, with no rows, cells, macros or M1 to M4 shapes. The southeast pair moves west by the keep-out's width plus its halo. Pins are on M4 and M6 on the east and west edges and on M5 on the north and south edges. Signals route on M1 to M7 and cross the SRAMs on M5 to M7, above their M1 to M4 obstructions.
+
+============  =====  ===========================================================
+Interface     Edge   Ports
+============  =====  ===========================================================
+Stream        west   ``strm_*``
+Challenge     east   ``chal_*``
+Result        east   ``res_*``
+AXI4-Lite     south  ``axil_*``
+Clock, test   north  clocks, resets, ``scan_*``, ``test_mode``
+============  =====  ===========================================================
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the block's VDD and VSS pins for the top's M8 grid. M5 straps pick up the SRAMs' M4 rails. Nothing is drawn on M8 or M9, and nothing on M1 to M4 in the keep-out. Static drop is held to 3% per rail with each SRAM at 2.5 mW, measured from the block's M7 pins. The die's own grid adds its drop on top.
+
+Port budgets
+------------
+
+The requirements give one delay per interface, and we hold both directions to it, since the ready and valid lines run beside the data. Budgets count from the mean clock arrival at the registers. Every port goes straight to or from a register at its edge, except that a ready input steers the next state of its valid register and a valid input that of its ready register, as the interface specification describes.
+
+===========  ==========================  =========
+Interface    Budget, in and out          Clock
+===========  ==========================  =========
+Stream       400 ps                      core_clk
+Challenge    355 ps                      core_clk
+Result       445 ps                      core_clk
+AXI4-Lite    890 ps                      cfg_clk
+===========  ==========================  =========
+
+Inputs are driven by a BUFx4 of the kit, and outputs load 4 fF. These stand for a neighbour's buffered register about 20 um away. The reset pins are asynchronous inputs, bounded by a maximum delay of one core period with no hold check. The scan ports get delays in both modes.
+
+Verification
+------------
+
+The reference model computes every result of a slice bit-exactly from the stream and the challenges, and predicts the cycles of each pass. It generates the test slices and their expected results in tests/cases. The self-checking testbench drives the block's ports only, compares every result beat with the model's, and measures ``slice_cycles`` over a sustained run of several slices back to back, from the first accepted stream beat to the last accepted result beat, with challenge waits taken out.
