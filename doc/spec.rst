@@ -67,16 +67,16 @@ Variables are bound lowest index first. Round k sums over the pairs (2j, 2j+1) o
 
 The engine makes one pass over its banks per round. Each pass reads the tables of the previous pass, folds them with the last challenge, writes the folded tables, and sums over their pairs in the same pass. The fold's results go to the write bus and also back to the lanes as operands of the sum products.
 
-==============  ===========================================================================  ===============  =====  ======
-Pass            Work per output pair                                                         Cycles per pair  Pairs  Cycles
-==============  ===========================================================================  ===============  =====  ======
-Round 1         two pairs per beat, four base products                                       0.5              512    256
+==============  ============================================================================  ===============  =====  ===========
+Pass            Work per output pair                                                          Cycles per pair  Pairs  Cycles
+==============  ============================================================================  ===============  =====  ===========
+Round 1         two pairs per beat, four base products                                        0.5              512    256
 Round 2         four base-by-extension folds (1 cycle each), two extension products (4 each)  12               256    3,072
-Rounds 3 to 10  four extension folds (4 each), two extension products (4 each)               24               255    6,120
-Final fold      f* and g* after r_10                                                                                 8
-Fill and drain  about 35 per pass                                                                             11     385
-Slice                                                                                                                about 9,841
-==============  ===========================================================================  ===============  =====  ======
+Rounds 3 to 10  four extension folds (4 each), two extension products (4 each)                24               255    6,120
+Final fold      f* and g* after r_10                                                                                  8
+Fill and drain  about 35 per pass                                                                              11     385
+Slice                                                                                                                 about 9,841
+==============  ============================================================================  ===============  =====  ===========
 
 The slice limit is 11,000 cycles at four lanes, not counting waits for challenges, so the plan has about 10% in hand. The measured figure and its breakdown by round are in the verification section.
 
@@ -149,13 +149,13 @@ Skewed map
 
 Both tables are spread over all eight banks. Table t is 0 for f and 1 for g.
 
-=============================  ====================  =========================================
-Layout                         Bank                  Row
-=============================  ====================  =========================================
-base, word k of table t        (k + 4t) mod 8        32t + k div 8
-extension, element m, region A (m + 4t) mod 8        32t + m div 8
-extension, element m, region B (m + 4t) mod 8        64 + 64t + m div 8
-=============================  ====================  =========================================
+================================  ==============  ======================
+Layout                            Bank            Row
+================================  ==============  ======================
+base, word k of table t           (k + 4t) mod 8  32t + k div 8
+extension, element m, region A    (m + 4t) mod 8  32t + m div 8
+extension, element m, region B    (m + 4t) mod 8  64 + 64t + m div 8
+================================  ==============  ======================
 
 Round 1 writes f word k and g word k in the same cycle, to banks k mod 8 and (k + 4) mod 8. Round 2 reads f word j and g word j together, in the same two banks. A fold from round 3 on reads elements 2m and 2m + 1 of one table together, which lie in neighbouring banks. The write slots of each pass are placed in the frame so that a write never meets a read of the same bank in one cycle. An assertion in the sequencer fails if a bank gets two requests in one cycle.
 
@@ -252,12 +252,12 @@ A core reset abandons the slice in progress. After it the engine waits for the f
 Modes and scan
 --------------
 
-=====  ====================================  =======  =========
-Mode   Clocks                                scan_en  test_mode
-=====  ====================================  =======  =========
+=====  =====================================  =======  =========
+Mode   Clocks                                 scan_en  test_mode
+=====  =====================================  =======  =========
 func   core_clk 0.8889 ns, cfg_clk 1.7778 ns  0        0
-shift  both 5.0 ns (200 MHz), in phase       1        1
-=====  ====================================  =======  =========
+shift  both 5.0 ns (200 MHz), in phase        1        1
+=====  =====================================  =======  =========
 
 In shift mode the die bypasses its divider, so cfg_clk is the same 200 MHz clock as core_clk, and the shift constraints declare it so. The design is fully scanned in 16 chains, balanced to within one flop. ASAP7's SDFH flops have only QN, so chains invert. A chain that passes between cfg_clk and core_clk flops gets a lockup latch, and no chain ends on a synchronizer's first stage. Clock gates sit on every lane's enable and every bank's read register, and their test enable is ``scan_en``. The RTL declares ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en`` and ``test_mode``, with ``scan_out`` tied low until the chains are stitched in the layout.
 
