@@ -29,8 +29,18 @@
     "files": ["tb/sce_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=challenge +seed=3",
+      "+test=operands +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=cfg_reset +seed=6",
+      "+test=reset_sweep +seed=7",
+      "+test=axil +seed=8"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/sce_model.py",

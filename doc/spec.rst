@@ -24,7 +24,9 @@ Coefficient c of an extension product a b is the sum of a_i b_j over i + j = c, 
 Montgomery reduction
 ~~~~~~~~~~~~~~~~~~~~
 
-The shared reducer maps a 78-bit sum S to S x 2^-32 mod p, canonical. It follows Montgomery Multiplication with a Serial to Parallel Multiplier, section 3, Algorithm 1, with the constant -p^-1 mod 2^32 = 0x77FFFFFF = 2^31 - 2^27 - 1. The first step takes m = S x 0x77FFFFFF mod 2^32 and t = (S + m p) / 2^32, which lies below 2^46 + p. The second step brings t below p with a quotient estimate and a conditional subtraction. Both constants have three signed digits, so both constant products are shift-and-add.
+The shared reducer maps a 78-bit sum S to S x 2^-32 mod p, canonical. It follows Montgomery Multiplication with a Serial to Parallel Multiplier, section 3, Algorithm 1, with the constant -p^-1 mod 2^32 = 0x77FFFFFF = 2^31 - 2^27 - 1. The Montgomery step takes m = S x 0x77FFFFFF mod 2^32 and t = (S + m p) / 2^32, which lies below 2^46 + p. A final step brings t below p with a quotient estimate and a conditional correction. Both constants have three signed digits, so both constant products are shift-and-add.
+
+In the RTL we never form t as one number. For this p the step works out in closed form: with s = S[31:0], the quotient m = 2^33 + s[0] 2^31 - s - s[4:0] 2^27 is congruent to -s p^-1 mod 2^32, and t = S[77:32] + s[31:5] - s[31:1] + s[0] (2^30 - 2^26) - s[4:0] (2^26 - 2^22) + 2p. The bits of S above 2^63 and the terms in s[4:0] are replaced by small tables of their residues mod p, so the reducer's four stages are a register, a carry-save compression of eight rows, an add with a quotient estimate from bits 33:27, and the subtraction of that multiple of p with one p added back when the estimate was one too high.
 
 The directed cases below are carried by the model and by the reducer's unit bench. S = 1 also reaches the result port, as slice 2 of the test cases shows.
 
@@ -130,6 +132,47 @@ Handshakes between rounds
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The result port sends s_k(0) and then the leading coefficient. ``chal_ready`` rises in the cycle after the round's second result beat is accepted, and falls in the cycle after a challenge is taken, so it is high exactly while the engine waits. A cycle with ``chal_ready`` high and ``chal_valid`` low is a challenge wait. The next pass starts as soon as the challenge is taken. After g* is accepted, ``strm_ready`` rises for the next slice, so the next slice's first beat is accepted only after the current slice's last result beat.
+
+Schedule in detail
+~~~~~~~~~~~~~~~~~~
+
+Times here count core_clk edges. An operation's operand edge is the edge at which its operands enter the lanes' operand registers, edge 4 of its read, and frame cycle c is c cycles after the frame's first operand edge. A read's address leaves the sequencer's address registers four cycles before the fold's first operand edge. A fold's write leaves them 15 cycles after that edge, 12 in round 2, and the fold's result enters the fold buffer one cycle later.
+
+================  =====  ===================  ==============================================  ====================
+Pass              Frame  Read address cycles  Lane work                                       Write address cycles
+================  =====  ===================  ==============================================  ====================
+Round 2           12     -4                   folds at 0 to 3, sums of pair j-1 at 4 to 11    12 to 15
+Rounds 3 to 10    24     -4, 0, 4 and 8       folds at 0 to 15, sums of pair j-1 at 16 to 23  15, 19, 23 and 27
+Final fold        8      -4 and 0             f* at 0 to 3, g* at 4 to 7                      none
+================  =====  ===================  ==============================================  ====================
+
+Every frame of rounds 3 to 10 starts a multiple of four cycles after the pass's first operand edge, so reads leave on multiples of four and writes one cycle before one. In round 2 the reads fall on cycle 8 of a frame and the writes on cycles 0 to 3. A read and a write therefore never share a cycle. Round 1 has no reads. Beat k, taken at edge a + k, enters the lanes at edge a + k + 2, and its f and g words leave the address registers together at that edge.
+
+Three frames of a pass differ from the rest. The first frame of rounds 3 to 9 has no sums and ends after cycle 15. The frame after a pass's last pair is a drain frame, which holds only that pair's sums, at cycles 4 to 11 in round 2 and at cycles 16 to 23 in rounds 3 to 10 after one empty cycle 15. The sums can start no earlier, since g'[2j] and its difference reach the fold buffer just in time for them. Round 10's only frame keeps its empty sum cycles.
+
+A pass's first operand edge comes five cycles after the edge that takes its challenge, since the first read is addressed at the next edge. The leading beat is accepted 13 cycles after the pass's last operand edge when the result port is ready. The product needs six cycles to reach the accumulators' upper half, and the reducer's input register, the reducer, the result register and the handshake take one, four, one and one. Round 1 takes two cycles more, for the cross-lane sums and for s(0) going to the reducer ahead of the leading coefficient. In the final fold f* waits until g* is one cycle from the reducer's output, so that the two final beats go out back to back without delaying g*.
+
+==============  ==================  =================  ==============  ==========
+Pass            First operand edge  Last operand edge  Last beat       Cycles
+==============  ==================  =================  ==============  ==========
+Round 1         a + 2               a + 257            a + 272         273
+Round 2         C + 5               C + 12 P + 16      C + 12 P + 29   3,101
+Rounds 3 to 9   C + 5               C + 24 P + 5       C + 24 P + 18   24 P + 18
+Round 10        C + 5               C + 37             C + 50          50
+Final fold      C + 5               C + 12             C + 25          25
+==============  ==================  =================  ==============  ==========
+
+Here a is the edge that takes beat 0, C the edge that takes the pass's challenge and P the pass's number of output pairs. Round 1 is counted from the cycle that takes beat 0, as LAST_CYCLES counts, and every other pass from the edge that takes its challenge. Between the leading beat and the next challenge each round adds one cycle of hand-off when the challenge is already offered.
+
+With every challenge offered in time and the result port always ready, the testbench's workload measures these cycles for every test case.
+
+======  =====  =====  =====  =====  ===  ===  ===  ===  ==  ==  =====  =========  =====
+Round   1      2      3      4      5    6    7    8    9   10  Final  Hand-offs  Slice
+======  =====  =====  =====  =====  ===  ===  ===  ===  ==  ==  =====  =========  =====
+Cycles  273    3,101  3,090  1,554  786  402  210  114  66  50  25     10         9,681
+======  =====  =====  =====  =====  ===  ===  ===  ===  ==  ==  =====  =========  =====
+
+Fill and drain come to 225 cycles a slice. Round 1 has 17 of them, round 2 has 29, rounds 3 to 9 have 18 each, round 10 has 26, the final fold 17, and the hand-offs add 10.
 
 Banks
 -----

@@ -61,6 +61,14 @@ def reducer_through_port(rng):
     return f_words, g_words, coefficients
 
 
+def accumulator_stress(rng):
+    # Pairs alternate between a large f[2j] g[2j] and a large difference, and every challenge
+    # coefficient is p-1, so the folded tables fill all four coefficients near p.
+    pattern = [P - 1, 0, 0, P - 1]
+    words = [pattern[index % 4] for index in range(SIZE)]
+    return list(words), list(words), [P - 1] * (4 * model.ROUNDS)
+
+
 def constant(word):
     def build(rng):
         return [word] * SIZE, [word] * SIZE, [word] * (4 * model.ROUNDS)
@@ -71,7 +79,7 @@ SLICES = [
     ("random canonical words and challenges", random_canonical),
     ("about one word in six non-canonical including p, 2p-1, 2p and 2^32-1, many 0 and p-1, non-canonical challenge coefficients", noncanonical_mix),
     ("directed reducer case with f[0] = g[0] = 1 and every other word 0, random challenges", reducer_through_port),
-    ("accumulator stress with every word and challenge coefficient p-1", constant(P - 1)),
+    ("accumulator stress with words p-1, 0, 0, p-1 repeated and every challenge coefficient p-1", accumulator_stress),
     ("every word and challenge coefficient 2^32-1, all non-canonical", constant(WORD_MASK)),
     ("random canonical words and challenges", random_canonical),
     ("random canonical words and challenges", random_canonical),
@@ -137,6 +145,7 @@ def main():
     write(args.out / "result.hex", result_lines)
     write(args.out / "noncanonical.hex", count_lines)
     write(args.out / "cases.txt", case_lines)
+    write(args.out / "cycles.hex", [f"{cycles:08x}" for _, _, cycles in model.pass_cycles()])
 
     for line in case_lines:
         print(line)

@@ -20,10 +20,14 @@ TABLE_SIZE = 1 << ROUNDS
 STREAM_BEATS = 256
 RESULT_BEATS = 2 * ROUNDS + 2
 
-# Fill and drain per pass, to be calibrated against the RTL
-D1 = 35
-D = 35
-DF = 35
+# Fill and drain per pass, and the hand-off from each leading beat to its challenge, as the
+# RTL's schedule gives them with challenges offered in time and the result port ready
+D1 = 17
+D2 = 29
+D = 18
+D10 = 26
+DF = 17
+HANDOFF = 1
 
 
 # Base field
@@ -198,10 +202,12 @@ def round_pairs(k):
 
 def pass_cycles():
     passes = [("round 1", round_pairs(1), STREAM_BEATS + D1)]
-    passes.append(("round 2", round_pairs(2), 12 * round_pairs(2) + D))
-    for k in range(3, ROUNDS + 1):
+    passes.append(("round 2", round_pairs(2), 12 * round_pairs(2) + D2))
+    for k in range(3, ROUNDS):
         passes.append((f"round {k}", round_pairs(k), 24 * round_pairs(k) + D))
+    passes.append((f"round {ROUNDS}", round_pairs(ROUNDS), 24 * round_pairs(ROUNDS) + D10))
     passes.append(("final fold", 1, 8 + DF))
+    passes.append(("hand-offs", ROUNDS, ROUNDS * HANDOFF))
     return passes
 
 
@@ -214,7 +220,7 @@ def print_cycles():
     for name, pairs, cycles in pass_cycles():
         print(f"{name:<12}{pairs:>7}{cycles:>8}")
     print(f"{'slice':<12}{'':>7}{slice_cycles():>8}")
-    print(f"fill and drain D1 = {D1}, D = {D}, DF = {DF}")
+    print(f"fill and drain D1 = {D1}, D2 = {D2}, D = {D}, D10 = {D10}, DF = {DF}, hand-off {HANDOFF}")
 
 
 # Plain-domain reference for the self-test
@@ -379,7 +385,7 @@ def selftest():
         checks.check(f"round 1 coefficient {k} zero", result.beats[0][k] == 0 and result.beats[1][k] == 0)
 
     # Cycle schedule
-    checks.check("slice cycles", slice_cycles() == 256 + 3072 + 6120 + 8 + D1 + 9 * D + DF)
+    checks.check("slice cycles", slice_cycles() == 256 + 3072 + 6120 + 8 + D1 + D2 + 7 * D + D10 + DF + ROUNDS * HANDOFF)
 
     print(f"{checks.passed} passed, {checks.failed} failed")
     return checks.failed == 0
