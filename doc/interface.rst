@@ -88,7 +88,21 @@ Every address bit is decoded. An address outside the map below, or with address 
 Registers
 ---------
 
-All registers are 32 bits wide. The counters count core_clk events in the core domain, and the cfg domain reads them as they stand at the edge at which ``axil_rvalid`` rises.
+All registers are 32 bits wide. The counters count core_clk events in the core domain, and the cfg domain reads them as they stand at the edge at which ``axil_rvalid`` rises, that is with every event that joined them up to the core edge before.
+
+Counter timing
+~~~~~~~~~~~~~~
+
+Events join the counters a fixed number of core edges after the edge that carries them at the ports.
+
+======================================================  ===================================
+Event, taken at core edge n                             Joins its counter at core edge
+======================================================  ===================================
+non-canonical words of a stream beat or a challenge     n + 2 (NONCANONICAL)
+g* of a slice                                           n + 1 (SLICES and LAST_CYCLES)
+======================================================  ===================================
+
+A write to CLEAR takes effect at cfg edge W, as every write does, and the core applies the clear at the next cfg edge, C = W + 2 in core edges. At C the cleared counter takes exactly the events that join it at C, and every event that joined before C is gone.
 
 ======  ============  ======  ===========  ==================================================================
 Offset  Name          Access  Reset        Contents
@@ -133,12 +147,12 @@ Read and write of one register take effect at one      The read returns the valu
 cfg edge
 Read and write in flight together, different           Independent. Their order is free.
 registers
-Write to CLEAR bit 0 meets non-canonical words in the  The core applies the clear in one core cycle, the one that ends on
-same core cycle                                        the cfg edge after the write takes effect. NONCANONICAL is then the
-                                                       count of that cycle's non-canonical words.
+Write to CLEAR bit 0 meets non-canonical words in the  The core applies the clear once, at the cfg edge C after the write
+same core cycle                                        takes effect. NONCANONICAL is then the count of the words that join
+                                                       it at C.
 Two writes to CLEAR back to back                       Each clears once. Words counted between them stay counted.
 Write to CLEAR during a core reset                     Lost. The counter is being reset anyway.
-Write to CLEAR bit 1 meets the end of a slice          SLICES is 1 after that core cycle.
+Write to CLEAR bit 1 meets the end of a slice          SLICES is 1 after C if g* joins it at C, and 0 if g* joined at C - 1.
 Write with some strobes low                            Only the bytes with strobes high change (SCRATCH). CLEAR acts when
                                                        strobe 0 is high.
 Address outside the map or unaligned                   SLVERR, nothing changes, reads return zero.

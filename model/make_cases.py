@@ -69,6 +69,21 @@ def accumulator_stress(rng):
     return list(words), list(words), [P - 1] * (4 * model.ROUNDS)
 
 
+def reducer_correction(rng):
+    # Round 1's s(0) takes only the even entries, so the odd ones stay random. With these four it is
+    # 10 (p-1) + 1,476,395,023 = 21,609,054,223, which brings 2p - 2 to the reducer's last stage. The
+    # quotient estimate from bits 33:27 is then 2, one too many, and the corrected sum has no carry
+    # into bit 20.
+    f_words = [rng.randrange(P) if index % 2 else 0 for index in range(SIZE)]
+    g_words = [rng.randrange(P) if index % 2 else 0 for index in range(SIZE)]
+    f_words[0] = 10
+    g_words[0] = P - 1
+    f_words[2] = 1476395023
+    g_words[2] = 1
+    coefficients = [rng.randrange(P) for _ in range(4 * model.ROUNDS)]
+    return f_words, g_words, coefficients
+
+
 def constant(word):
     def build(rng):
         return [word] * SIZE, [word] * SIZE, [word] * (4 * model.ROUNDS)
@@ -84,6 +99,7 @@ SLICES = [
     ("random canonical words and challenges", random_canonical),
     ("random canonical words and challenges", random_canonical),
     ("random canonical words and challenges", random_canonical),
+    ("directed reducer case with round 1 s(0) = 21,609,054,223, whose estimated quotient is one too high, random odd entries", reducer_correction),
 ]
 
 
@@ -128,6 +144,8 @@ def main():
             assert result.beats[0] == (943718400, 0, 0, 0)
         if index == 4:
             assert result.noncanonical == 2 * SIZE + 4 * model.ROUNDS
+        if index == 8:
+            assert result.beats[0] == (P - 2, 0, 0, 0)
 
         stream_lines += [f"{beat:064x}" for beat in stream]
         challenge_lines += [f"{word:032x}" for word in challenges]

@@ -3,11 +3,10 @@
 module sce_tb;
 
   localparam logic [31:0] MODULUS = 32'h7800_0001;
-  localparam int CASES = 8;
+  localparam int CASES = 9;
   localparam int BEATS = 256;
   localparam int ROUNDS = 10;
   localparam int RESULTS = 22;
-  localparam int LATENCIES = 4;
   localparam int HISTORY = 8;
   localparam int SLICE_LIMIT = 11000;
   localparam int PROGRESS_LIMIT = 20000;
@@ -214,6 +213,7 @@ module sce_tb;
   bit challenge_early = 1'b1;
   int challenge_ready_cycles = 0;
   bit challenge_hold = 1'b0;
+  int challenge_release_edge = 0;
 
   // Result sink
   int result_ready_percent = 100;
@@ -272,15 +272,14 @@ module sce_tb;
   int completed_passes [RECORDS][ROUNDS + 2];
   logic [31:0] predicted_passes [ROUNDS + 2];
 
-  // Status counters, one model for each latency the interface leaves open
-  logic [31:0] noncanonical_model [LATENCIES][LATENCIES];
-  bit noncanonical_allowed [LATENCIES][LATENCIES];
-  logic [31:0] slices_model [LATENCIES];
-  bit slices_allowed [LATENCIES];
-  logic [31:0] cycles_model [LATENCIES];
-  bit cycles_allowed [LATENCIES];
-  int stream_increment_at [HISTORY];
-  int challenge_increment_at [HISTORY];
+  // Status counters
+  // Events join their counters a fixed number of core edges after the edge that takes them.
+  localparam int WORDS_DELAY = 2;
+  localparam int SLICE_DELAY = 1;
+  logic [31:0] noncanonical_model = '0;
+  logic [31:0] slices_model = '0;
+  logic [31:0] cycles_model = '0;
+  int words_at [HISTORY];
   bit slice_end_at [HISTORY];
   logic [31:0] slice_cycles_at [HISTORY];
   logic [3:0] round_at [HISTORY];
@@ -301,8 +300,7 @@ module sce_tb;
   int read_kind = READ_EXACT;
   logic [31:0] read_exact = '0;
   logic [1:0] read_response = OKAY;
-  logic [31:0] read_noncanonical [LATENCIES][LATENCIES];
-  logic [31:0] read_counter [LATENCIES];
+  logic [31:0] read_counter = '0;
   logic [2:0] read_status_flags = '0;
   logic [3:0] read_status_rounds [3];
   bit read_first_check = 1'b0;
@@ -327,21 +325,8 @@ module sce_tb;
   logic [1:0] response_read_value = '0;
 
   initial begin
-    for (int first = 0; first < LATENCIES; first++) begin
-      slices_allowed[first] = 1'b1;
-      cycles_allowed[first] = 1'b1;
-      slices_model[first] = '0;
-      cycles_model[first] = '0;
-      read_counter[first] = '0;
-      for (int second = 0; second < LATENCIES; second++) begin
-        noncanonical_allowed[first][second] = 1'b1;
-        noncanonical_model[first][second] = '0;
-        read_noncanonical[first][second] = '0;
-      end
-    end
     for (int slot = 0; slot < HISTORY; slot++) begin
-      stream_increment_at[slot] = 0;
-      challenge_increment_at[slot] = 0;
+      words_at[slot] = 0;
       slice_end_at[slot] = 1'b0;
       slice_cycles_at[slot] = '0;
       round_at[slot] = '0;
@@ -451,6 +436,7 @@ module sce_tb;
     logic [1:0] clear_bits;
     int taken_beat;
     int increment;
+    bit ended;
 
     slot = coming % HISTORY;
     stream_increment = 0;
@@ -537,31 +523,23 @@ module sce_tb;
     chal_ready_seen = chal_ready;
     last_beat_presented = res_valid && res_last;
 
-    stream_increment_at[slot] = stream_increment;
-    challenge_increment_at[slot] = challenge_increment;
+    words_at[slot] = stream_increment + challenge_increment;
     slice_end_at[slot] = slice_end;
     slice_cycles_at[slot] = slice_count;
-    for (int stream_latency = 0; stream_latency < LATENCIES; stream_latency++) begin
-      for (int challenge_latency = 0; challenge_latency < LATENCIES; challenge_latency++) begin
-        increment = stream_increment_at[(coming - stream_latency) % HISTORY] + challenge_increment_at[(coming - challenge_latency) % HISTORY];
-        if (acts) noncanonical_model[stream_latency][challenge_latency] = '0;
-        else if (clear_bits[0]) noncanonical_model[stream_latency][challenge_latency] = 32'(increment);
-        else noncanonical_model[stream_latency][challenge_latency] = saturate(noncanonical_model[stream_latency][challenge_latency], increment);
-      end
-    end
-    for (int latency = 0; latency < LATENCIES; latency++) begin
-      bit ended;
-      ended = slice_end_at[(coming - latency) % HISTORY];
-      if (acts) slices_model[latency] = '0;
-      else if (clear_bits[1]) slices_model[latency] = ended ? 32'd1 : 32'd0;
-      else if (ended) slices_model[latency] = slices_model[latency] + 32'd1;
-      if (acts) cycles_model[latency] = '0;
-      else if (ended) cycles_model[latency] = slice_cycles_at[(coming - latency) % HISTORY];
-    end
+    // A clear at this edge keeps exactly the events that join at it
+    increment = words_at[(coming + HISTORY - WORDS_DELAY) % HISTORY];
+    ended = slice_end_at[(coming + HISTORY - SLICE_DELAY) % HISTORY];
+    if (acts) noncanonical_model = '0;
+    else if (clear_bits[0]) noncanonical_model = 32'(increment);
+    else noncanonical_model = saturate(noncanonical_model, increment);
+    if (acts) slices_model = '0;
+    else if (clear_bits[1]) slices_model = ended ? 32'd1 : 32'd0;
+    else if (ended) slices_model = slices_model + 32'd1;
+    if (acts) cycles_model = '0;
+    else if (ended) cycles_model = slice_cycles_at[(coming + HISTORY - SLICE_DELAY) % HISTORY];
     if (acts) begin
       for (int old = 0; old < HISTORY; old++) begin
-        stream_increment_at[old] = 0;
-        challenge_increment_at[old] = 0;
+        words_at[old] = 0;
         slice_end_at[old] = 1'b0;
       end
     end
@@ -579,10 +557,16 @@ module sce_tb;
     end
   endfunction
 
+  function automatic string counter_name(int kind);
+    case (kind)
+      READ_NONCANONICAL: return "NONCANONICAL";
+      READ_SLICES: return "SLICES";
+      default: return "LAST_CYCLES";
+    endcase
+  endfunction
+
   // cfg outputs of the cfg cycle before the coming edge
   function automatic void check_read_data();
-    bit any;
-    logic [31:0] expected;
     if (axil_rresp != read_response) begin
       fail($sformatf("rresp for address %03h: expected %0d seen %0d", model_read_address, read_response, axil_rresp));
     end
@@ -594,36 +578,8 @@ module sce_tb;
     read_seen = axil_rdata;
     reads_checked++;
     case (read_kind)
-      READ_NONCANONICAL: begin
-        bit agreeing [LATENCIES][LATENCIES];
-        any = 1'b0;
-        expected = '0;
-        for (int first = LATENCIES - 1; first >= 0; first--) begin
-          for (int second = LATENCIES - 1; second >= 0; second--) begin
-            agreeing[first][second] = noncanonical_allowed[first][second] && read_noncanonical[first][second] == axil_rdata;
-            if (agreeing[first][second]) any = 1'b1;
-            if (noncanonical_allowed[first][second]) expected = read_noncanonical[first][second];
-          end
-        end
-        if (!any) fail($sformatf("NONCANONICAL read: expected %0d seen %0d", expected, axil_rdata));
-        else noncanonical_allowed = agreeing;
-      end
-      READ_SLICES, READ_CYCLES: begin
-        bit agreeing [LATENCIES];
-        any = 1'b0;
-        expected = '0;
-        for (int latency = LATENCIES - 1; latency >= 0; latency--) begin
-          agreeing[latency] = (read_kind == READ_SLICES ? slices_allowed[latency] : cycles_allowed[latency]) && read_counter[latency] == axil_rdata;
-          if (agreeing[latency]) any = 1'b1;
-          if (read_kind == READ_SLICES ? slices_allowed[latency] : cycles_allowed[latency]) expected = read_counter[latency];
-        end
-        if (!any) begin
-          string name;
-          name = read_kind == READ_SLICES ? "SLICES" : "LAST_CYCLES";
-          fail($sformatf("%s read: expected %0d seen %0d", name, expected, axil_rdata));
-        end
-        else if (read_kind == READ_SLICES) slices_allowed = agreeing;
-        else cycles_allowed = agreeing;
+      READ_NONCANONICAL, READ_SLICES, READ_CYCLES: begin
+        if (axil_rdata != read_counter) fail($sformatf("%s read: expected %0d seen %0d", counter_name(read_kind), read_counter, axil_rdata));
       end
       READ_STATUS: begin
         bit round_ok;
@@ -678,7 +634,7 @@ module sce_tb;
         end
         ADDRESS_NONCANONICAL: begin
           read_kind = READ_NONCANONICAL;
-          read_noncanonical = noncanonical_model;
+          read_counter = noncanonical_model;
         end
         ADDRESS_SLICES: begin
           read_kind = READ_SLICES;
@@ -833,6 +789,7 @@ module sce_tb;
     end
     if (chal_ready) challenge_ready_cycles++;
     offer = challenge_position < slice_order.size() && (challenge_early || challenge_ready_cycles > challenge_delay) && !challenge_hold;
+    if (edge_num + 1 < challenge_release_edge) offer = 1'b0;
     chal_valid = offer;
     chal_data = offer ? challenge_words[slice_order[challenge_position] * ROUNDS + challenge_index] : random_128();
   endfunction
@@ -889,7 +846,8 @@ module sce_tb;
   logic [1:0] read_response_by_tag [TAGS];
 
   // A cfg reset resets the manager with the slave: the request in flight and those queued
-  // before the reset are dropped, and requests queued later wait through the window.
+  // before the reset are dropped, and requests queued later wait through the window. Nothing
+  // starts before the first reset has acted, since the slave's outputs mean nothing until then.
   initial begin
     request_t current;
     bit address_done;
@@ -917,7 +875,7 @@ module sce_tb;
           write_busy = 1'b0;
         end
       end
-      if (!write_busy && write_queue.size() > 0 && edge_num + 2 >= int'(write_queue[0].start)) begin
+      if (!write_busy && !cfg_reset_acted && write_queue.size() > 0 && edge_num + 2 >= int'(write_queue[0].start)) begin
         current = write_queue.pop_front();
         write_busy = 1'b1;
         address_done = 1'b0;
@@ -979,7 +937,7 @@ module sce_tb;
           read_busy = 1'b0;
         end
       end
-      if (!read_busy && read_queue.size() > 0 && edge_num + 2 >= int'(read_queue[0].start)) begin
+      if (!read_busy && !cfg_reset_acted && read_queue.size() > 0 && edge_num + 2 >= int'(read_queue[0].start)) begin
         current = read_queue.pop_front();
         read_busy = 1'b1;
         address_done = 1'b0;
@@ -1199,10 +1157,12 @@ module sce_tb;
     return after % 2 == 1 ? after : after + 1;
   endfunction
 
-  // A CLEAR bit 1 write timed so that the core applies it at the edge that takes g*, shifted by offset
+  // A CLEAR bit 1 write that the core applies at edge C, with g* taken at C + offset. The write
+  // takes effect at the cfg edge after start and the core applies it two core edges later.
   task automatic clear_meets_slice_end(int offset);
     int done_before;
     int start;
+    int clear_edge;
     done_before = slices_done;
     result_gate_last = 1'b1;
     result_release_edge = 32'h7FFF_FFFF;
@@ -1211,33 +1171,50 @@ module sce_tb;
     background_writes = 1'b0;
     wait_axi_idle();
     start = next_cfg_edge(edge_num + 6);
+    clear_edge = start + 4;
     void'(queue_write(ADDRESS_CLEAR, 32'h0000_0002, 4'b0001, ORDER_TOGETHER, 0, 0, start));
-    result_release_edge = start + 4 + offset;
+    result_release_edge = clear_edge + offset;
     void'(queue_read(ADDRESS_SLICES, 0, next_cfg_edge(result_release_edge - 2 + random_below(4))));
     void'(queue_read(ADDRESS_LAST_CYCLES, 0, 0));
     while (slices_done == done_before) step();
     result_gate_last = 1'b0;
-    if (completed_start[done_before] + completed_cycles[done_before] + completed_waits[done_before] - 1 != start + 4 + offset) begin
-      fail($sformatf("g* taken off the planned edge %0d", start + 4 + offset));
+    if (completed_start[done_before] + completed_cycles[done_before] + completed_waits[done_before] - 1 != clear_edge + offset) begin
+      fail($sformatf("g* taken off the planned edge %0d", clear_edge + offset));
     end
     wait_axi_idle();
-    void'(queue_read(ADDRESS_SLICES, 0, 0));
-    wait_axi_idle();
+
+    // g* joins SLICES one edge after it is taken
+    expect_read(ADDRESS_SLICES, offset >= -1 ? 32'd1 : 32'd0, OKAY, $sformatf("SLICES after a clear with g* taken at C + (%0d)", offset));
   endtask
 
-  function automatic void report_latencies();
-    string text;
-    text = "latencies allowed: NONCANONICAL stream/challenge";
-    for (int first = 0; first < LATENCIES; first++) begin
-      for (int second = 0; second < LATENCIES; second++) begin
-        if (noncanonical_allowed[first][second]) text = {text, $sformatf(" %0d/%0d", first, second)};
-      end
+  // A CLEAR bit 0 write that the core applies at edge C, with a challenge of the given number of
+  // non-canonical coefficients taken at C + offset. Call it while the engine is not yet waiting.
+  task automatic clear_meets_challenge(int offset, int words);
+    int start;
+    int clear_edge;
+    int taken;
+    challenge_hold = 1'b1;
+    while (!chal_ready) step();
+    background_reads = 1'b0;
+    background_writes = 1'b0;
+    wait_axi_idle();
+    start = next_cfg_edge(edge_num + 6);
+    clear_edge = start + 4;
+    void'(queue_write(ADDRESS_CLEAR, 32'h0000_0001, 4'b0001, ORDER_TOGETHER, 0, 0, start));
+    challenge_release_edge = clear_edge + offset;
+    challenge_hold = 1'b0;
+    taken = challenges_taken;
+    while (challenges_taken == taken) step();
+    if (challenge_edge[challenges_taken] != clear_edge + offset) begin
+      fail($sformatf("challenge taken at edge %0d, planned %0d", challenge_edge[challenges_taken], clear_edge + offset));
     end
-    text = {text, ", SLICES"};
-    for (int latency = 0; latency < LATENCIES; latency++) if (slices_allowed[latency]) text = {text, $sformatf(" %0d", latency)};
-    text = {text, ", LAST_CYCLES"};
-    for (int latency = 0; latency < LATENCIES; latency++) if (cycles_allowed[latency]) text = {text, $sformatf(" %0d", latency)};
-    $display("%s", text);
+    wait_axi_idle();
+
+    // Its words join NONCANONICAL two edges after it is taken
+    expect_read(ADDRESS_NONCANONICAL, offset >= -2 ? 32'(words) : 32'd0, OKAY, $sformatf("NONCANONICAL after a clear with a challenge taken at C + (%0d)", offset));
+  endtask
+
+  function automatic void report_counts();
     $display("checked %0d reads, %0d writes, %0d clears, %0d core and %0d cfg reset windows, %0d slices", reads_checked, writes_applied, clears_applied, core_windows, cfg_windows, slices_done);
   endfunction
 
@@ -1251,7 +1228,7 @@ module sce_tb;
     logic [1:0] response;
     int largest;
     watchdog_edges = CASES * SLICE_LIMIT + 4000;
-    slice_order = '{0, 1, 2, 3, 4, 5, 6, 7};
+    for (int slice = 0; slice < CASES; slice++) slice_order.push_back(slice);
     stream_tail = 1'b1;
     challenge_mode = 0;
     background_reads = 1'b1;
@@ -1361,6 +1338,7 @@ module sce_tb;
       wait_slices(index + 1);
       background_reads = 1'b0;
       wait_axi_idle();
+      expect_read(ADDRESS_STATUS, STATUS_RESET, OKAY, "STATUS between slices");
       expect_read(ADDRESS_NONCANONICAL, noncanonical_counts[cases[index]], OKAY, $sformatf("NONCANONICAL after case %0d", cases[index]));
       expect_write(ADDRESS_CLEAR, 32'h0000_0001, 4'b0001, OKAY, "CLEAR");
       steps(4);
@@ -1396,7 +1374,9 @@ module sce_tb;
 
   task automatic run_core_reset();
     int done;
-    watchdog_edges = 6 * SLICE_LIMIT;
+    int frame_length;
+    int target;
+    watchdog_edges = 16 * SLICE_LIMIT;
     slice_order = '{0, 1, 4, 5, 6, 7, 2, 3, 0, 1};
     stream_gap_percent = 10;
     result_ready_percent = 85;
@@ -1426,6 +1406,19 @@ module sce_tb;
 
     steps(random_range(1, 3000));
     core_reset_at(random_range(6, 40), "longer");
+
+    // A reset at every cycle of a round-2 and a round-3 frame, each followed at once by a new
+    // slice whose results must come out exact. Reset windows of four and five edges alternate.
+    for (int index = 0; index < 40; index++) slice_order.push_back(index % CASES);
+    for (int round = 2; round <= 3; round++) begin
+      frame_length = round == 2 ? 12 : 24;
+      for (int offset = 0; offset < frame_length; offset++) begin
+        while (challenges_taken < round - 1) step();
+        target = challenge_edge[round - 1] + 5 + 2 * frame_length + offset;
+        while (edge_num + 2 < target) step();
+        core_reset_at(4 + offset % 2, $sformatf("at cycle %0d of a round-%0d frame", offset, round));
+      end
+    end
 
     done = slices_done;
     wait_slices(done + 1);
@@ -1576,8 +1569,8 @@ module sce_tb;
     int start;
     registers = '{ADDRESS_ID, ADDRESS_CONFIG, ADDRESS_STATUS, ADDRESS_NONCANONICAL, ADDRESS_SLICES, ADDRESS_LAST_CYCLES, ADDRESS_CLEAR, ADDRESS_SCRATCH};
     resets = '{ID_VALUE, CONFIG_VALUE, STATUS_RESET, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
-    watchdog_edges = 3 * SLICE_LIMIT + 20000;
-    slice_order = '{4, 1};
+    watchdog_edges = 6 * SLICE_LIMIT + 20000;
+    slice_order = '{4, 1, 8, 3, 0};
     stream_paused = 1'b1;
     challenge_mode = 0;
     release_resets();
@@ -1614,6 +1607,13 @@ module sce_tb;
     clear_round(1, 3);
     clear_round(-1, 3);
 
+    // clears against the four non-canonical coefficients of each of the first five challenges
+    for (int offset = -4; offset <= 0; offset++) clear_meets_challenge(offset, 4);
+
+    // g* of this slice waits for the clear below
+    result_gate_last = 1'b1;
+    result_release_edge = 32'h7FFF_FFFF;
+
     // addresses outside the map and unaligned
     for (int index = 0; index < 8; index++) begin
       for (int low = 1; low < 4; low++) bad.push_back(registers[index] + 12'(low));
@@ -1647,20 +1647,20 @@ module sce_tb;
       expect_read(ADDRESS_SCRATCH, value, OKAY, "SCRATCH after a read meeting a write");
     end
 
-    // clear meeting the end of a slice
-    clear_meets_slice_end(0);
-
-    // traffic with the second slice
-    background_reads = 1'b1;
-    background_writes = 1'b1;
-    background_clears = 1'b1;
-    background_errors = 1'b1;
-    while (beats_taken < BEATS) step();
-    background_clears = 1'b0;
-    clear_meets_slice_end(random_range(-1, 1));
+    // clears meeting the end of each slice, g* joining SLICES from two edges before C to two after
+    clear_meets_slice_end(-3);
+    for (int offset = -2; offset <= 1; offset++) begin
+      background_reads = 1'b1;
+      background_writes = 1'b1;
+      background_clears = 1'b1;
+      background_errors = 1'b1;
+      while (beats_taken < BEATS) step();
+      background_clears = 1'b0;
+      clear_meets_slice_end(offset);
+    end
     expect_read(ADDRESS_ID, ID_VALUE, OKAY, "ID");
     expect_read(ADDRESS_CONFIG, CONFIG_VALUE, OKAY, "CONFIG");
-    for (int slice = 0; slice < 2; slice++) report_slice(slice);
+    for (int slice = 0; slice < 5; slice++) report_slice(slice);
   endtask
 
   // Test cases and their own consistency
@@ -1712,7 +1712,7 @@ module sce_tb;
       endcase
     end
     steps(8);
-    report_latencies();
+    report_counts();
     finish_run();
   end
 
