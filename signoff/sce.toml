@@ -16,3 +16,16 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+
+# Every port faces a neighbour's buffered register about 20 um away
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan shift at 200 MHz, half a period each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
