@@ -1,0 +1,48 @@
+#!/bin/bash
+# The checks that run on every landing, each counted once, with a summary line at the end.
+cd "$(dirname "$0")/.."
+
+jobs=${JOBS:-8}
+passed=0
+failed=0
+failures=""
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "== $name"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "   FAILED in $((SECONDS - start)) s, last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/   /'
+  fi
+}
+
+cases_current() {
+  /usr/bin/python3 model/make_cases.py --out build/ci/cases > /dev/null &&
+    for file in build/ci/cases/*; do cmp "$file" "tests/cases/$(basename "$file")" || return 1; done
+}
+
+# Function
+step model /usr/bin/python3 model/sce_model.py --selftest
+step cases cases_current
+step arithmetic tests/unit/run_arith.sh
+step assertions tests/assert/run.sh
+step xcheck tests/xcheck/run.sh
+step signoff-function signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/function
+
+# Flow through global placement, then its constraints and floorplan
+step flow make build/sce/global_place.odb
+step signoff-early signoff run signoff/sce.toml --early build/sce/global_place.odb -j "$jobs"
+step floorplan make check-floorplan CHECK_DB=build/sce/global_place.odb
+
+echo "failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
