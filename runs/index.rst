@@ -1,0 +1,15 @@
+Hesdin-SCE runs
+===============
+
+Each row is one run of the flow on the full design. Timing is at SS (0.63 V, 100 C) in func mode with 5% OCV and 25 ps of setup uncertainty, from the flow's own report. Clocks are ideal until the clock tree stage. A dash means the run did not reach that figure. The records beside this table give the cause and the fix for each run that decided something.
+
+====  ===========================  ================  ========  =========  ========  ========  =====  ===========  =============================
+Run   RTL and flow                 Stage reached     WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area (um2)   Record
+====  ===========================  ================  ========  =========  ========  ========  =====  ===========  =============================
+1     first full RTL, 82046d9 -    synthesis         -         -          -         -         -      20,028       first_synthesis.rst
+2     as run 1                     detailed place    -98.8     -10,092    -         -         -      21,571       first_placement.rst
+3     RTL of 82046d9               detailed place    -1.2      -1.6       -         -         -      21,115       first_placement.rst
+4     as run 3, R1 fences          detailed place    0.0       0.0        +12.5     -         -      21,244       first_placement.rst
+====  ===========================  ================  ========  =========  ========  ========  =====  ===========  =============================
+
+Area is the standard cells and the eight SRAMs (11,236 um2). Run 1's RTL was a snapshot taken during integration, before the lane and fold-buffer savings that landed in 82046d9. Hold is the worst hold slack at SS with ideal clocks, which says little before the tree is built.
