@@ -98,6 +98,13 @@ CHECK_DB ?= $(BUILD)/placed.odb
 check-floorplan:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/check_floorplan.tcl
 
+include flow/back_end.mk
+
+# Whole sign-off: signoff's checks, then our own scripts on the final layout
+.PHONY: signoff
+signoff: $(BUILD)/final.odb
+	scripts/signoff.sh
+
 # Checks
 .PHONY: ci model cases test-arithmetic test-assertions test-xcheck signoff-function signoff-early picture
 

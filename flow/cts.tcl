@@ -1,0 +1,147 @@
+# Clock trees, then repair at the slow and fast corners
+
+source flow/settings.tcl
+if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
+
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+define_corners slow fast
+source $platform_dir/liberty_suppressions.tcl
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $build_dir/stitched.odb
+read_sdc $flow_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The platform's clock wire is a 51 ohm/um average, and the trees run on M5 at 19.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set clock_buffer BUFx12_ASAP7_75t_L
+
+# SRAM clocks
+# The tree builder gives the SRAMs a tree of their own that arrives well before the registers,
+# which turns into hold on every SRAM input. They come off the tree now and hang on its leaves after.
+set srams [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set inst
+}]
+foreach sram $srams {
+  set pin [$sram findITerm clk]
+  dict set sram_clocks [$sram getName] [[$pin getNet] getName]
+  $pin disconnect
+}
+
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets
+
+# Each SRAM takes the nearest leaf that drives ungated registers of its own clock, so that a clock gate
+# never stops it.
+proc clock_source {net} {
+  set gated 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] { return [list [$bterm getName] $gated] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { set gated 1 }
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return {}
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $clock_buffer} continue
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} { incr registers }
+  }
+  if {!$registers} continue
+  lassign [clock_source $net] port gated
+  if {$gated} continue
+  lassign [[$driver getInst] getLocation] x y
+  dict lappend leaves $port [list $net $x $y]
+}
+
+foreach sram $srams {
+  set port [dict get $sram_clocks [$sram getName]]
+  set pin [[$sram findITerm clk] getBBox]
+  set best ""
+  foreach leaf [dict get $leaves $port] {
+    lassign $leaf net x y
+    set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+  }
+  [$sram findITerm clk] connect [lindex $best 0]
+  puts [format "SRAM %s on %s, %.1f um from its driver" [$sram getName] [[lindex $best 0] getName] \
+    [expr {[lindex $best 1] / double([$block getDbUnitsPerMicron])}]]
+}
+
+detailed_placement
+
+# Clock balance
+# Paths between the two clocks are single-cycle paths, so cfg_clk's short tree gets buffers at its
+# root until its registers' mean arrival matches core_clk's at the slow corner.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+set port [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set location [list [expr {[$port xMin] / double($dbu)}] [expr {[$port yMin] / double($dbu) - 3}]]
+proc clock_gap {} {
+  set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival cfg_clk slow]}]
+  puts [format "Clock gap at slow: cfg_clk %.1f ps ahead of core_clk" $gap]
+  return $gap
+}
+
+set delay_buffers 0
+set step 0
+set gap [clock_gap]
+while {$gap > $step / 2 && $delay_buffers < 20} {
+  insert_buffer -net cfg_clk -buffer_cell $clock_buffer -buffer_name cfg_clk_delay_$delay_buffers -location $location
+  incr delay_buffers
+  estimate_parasitics -placement
+  set previous_gap $gap
+  set gap [clock_gap]
+  set step [expr {$previous_gap - $gap}]
+}
+puts "Clock balance: $delay_buffers buffers at the cfg_clk root"
+
+detailed_placement
+read_sdc $flow_sdc
+estimate_parasitics -placement
+
+report_clock_skew
+foreach clock {core_clk cfg_clk} {
+  foreach corner {slow fast} {
+    puts [format "Latency %s %s: %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
+  }
+}
+
+# Repair
+set hold_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_tns
+report_wns
+report_tns -min
+report_worst_slack -min
+foreach {corner delay} {slow max slow min fast min} {
+  puts "Worst $delay slack at $corner"
+  report_checks -path_delay $delay -scenes $corner -format slack_only
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $build_dir/cts.odb

@@ -1,0 +1,117 @@
+# Timing ECO on the routed layout
+
+source flow/settings.tcl
+if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
+
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+define_corners slow fast
+source $platform_dir/liberty_suppressions.tcl
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $build_dir/routed.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set hold_margin 5
+
+# Parasitics from the routing, the same for both corners
+proc extract {} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build_dir/eco.spef
+  read_spef -corner slow $::build_dir/eco.spef
+  read_spef -corner fast $::build_dir/eco.spef
+}
+
+proc violations {} {
+  set found [dict create \
+    setup [expr {[sta::worst_slack_cmd max] < 0}] \
+    hold [expr {[sta::worst_slack_cmd min] < 0}] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+  puts "ECO violations: $found"
+  return [tcl::mathop::+ {*}[dict values $found]]
+}
+
+define_process_corner -ext_model_index 0 X
+extract
+report_tns
+report_wns
+report_worst_slack -min
+if {![violations]} {
+  puts "ECO: nothing to fix"
+  write_db $build_dir/eco.odb
+  exit
+}
+
+# Each net keeps its pins and each cell its place and size, so that we see afterwards what changed.
+proc signature {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+proc placement {inst} {
+  list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set nets_before [$net getName] [signature $net]
+}
+set cells_before {}
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] [placement $inst] }
+
+# Repair
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells move.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [placement $inst]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+
+# Wires of every net whose pins changed or moved go, and the router draws them again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [placement $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [signature $net]} continue
+  dict set touched $name $net
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "ECO: [dict size $touched] nets rerouted"
+
+global_route -end_incremental
+# Four threads keep the router under 20 GB, as in detailed routing.
+set_thread_count 4
+detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+check_antennas
+
+extract
+report_tns
+report_wns
+report_worst_slack -min
+violations
+
+write_db $build_dir/eco.odb
