@@ -9,6 +9,11 @@ route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 
+# With glibc's allocator the router kept what it freed and passed 20 GB in its first pass at 74,000 cells,
+# with four threads as with six. jemalloc hands the memory back, where the machine has it.
+JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
+ROUTER_ALLOCATOR := $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC))
+
 # Stage stamps
 $(BUILD)/stitched.stamp: flow/scan_stitch.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
   $(BUILD)/placed.odb FORCE
@@ -49,12 +54,12 @@ $(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
 	grep -E "^Total|^(tns|wns|worst slack)" $(LOGS)/global_route.log
 
 $(BUILD)/routed.odb: $(BUILD)/routed.stamp
-	BUILD_DIR=$(BUILD) $(TIMED) -o $(LOGS)/detail_route.time $(OPENROAD) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 \
+	BUILD_DIR=$(BUILD) $(ROUTER_ALLOCATOR) $(TIMED) -o $(LOGS)/detail_route.time $(OPENROAD) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 \
 	  || { tail -20 $(LOGS)/detail_route.log; exit 1; }
 	grep -E "Number of violations|^Total wire length|^Keep-out" $(LOGS)/detail_route.log | tail -3
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
-	BUILD_DIR=$(BUILD) $(TIMED) -o $(LOGS)/eco.time $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 \
+	BUILD_DIR=$(BUILD) $(ROUTER_ALLOCATOR) $(TIMED) -o $(LOGS)/eco.time $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 \
 	  || { tail -20 $(LOGS)/eco.log; exit 1; }
 	grep -E "^ECO|^(tns|wns|worst slack)" $(LOGS)/eco.log
 

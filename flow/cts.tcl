@@ -35,8 +35,7 @@ foreach sram $srams {
 
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets
 
-# Each SRAM takes the nearest leaf that drives ungated registers of its own clock, so that a clock gate
-# never stops it.
+# Leaves by clock port, and whether a clock gate stands above them
 proc clock_source {net} {
   set gated 0
   while {$net ne "NULL"} {
@@ -53,6 +52,18 @@ proc clock_source {net} {
   return {}
 }
 
+set dbu [$block getDbUnitsPerMicron]
+proc new_clock_buffer {name x y feed} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_buffer] ${name}_buffer]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
 set leaves {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -63,25 +74,60 @@ foreach net [$block getNets] {
   }
   if {!$registers} continue
   lassign [clock_source $net] port gated
-  if {$gated} continue
   lassign [[$driver getInst] getLocation] x y
-  dict lappend leaves $port [list $net $x $y]
+  dict lappend leaves $port [list [$driver getInst] $x $y $gated]
 }
 
+# Stragglers
+# Sinks far from their leaf buffer get a buffer of their own beside them, level with that leaf's.
+# The two stages of the cfg_clk reset synchronizer sit near the north edge and the rest of cfg_clk
+# in the south arm, and their long leaf wire gave 140 ps of slew.
+set reach [expr {40 * $dbu}]
+set branches 0
+dict for {port found} $leaves {
+  foreach leaf $found {
+    lassign $leaf leaf_buffer x y
+    set far {}
+    foreach iterm [[[$leaf_buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] eq $leaf_buffer} continue
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      if {abs($sink_x - $x) + abs($sink_y - $y) > $reach} { lappend far $iterm }
+    }
+    if {![llength $far]} continue
+    set center_x [expr {round([tcl::mathop::+ {*}[lmap iterm $far { lindex [[$iterm getInst] getLocation] 0 }]] / [llength $far])}]
+    set center_y [expr {round([tcl::mathop::+ {*}[lmap iterm $far { lindex [[$iterm getInst] getLocation] 1 }]] / [llength $far])}]
+    set net [new_clock_buffer clock_branch_$branches $center_x $center_y [[$leaf_buffer findITerm A] getNet]]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts "Clock branch $branches: [llength $far] sinks of [[[$leaf_buffer findITerm Y] getNet] getName] on a buffer of their own"
+    incr branches
+  }
+}
+
+# SRAM clocks back on the tree
+# Each SRAM gets a buffer of its own beside its clock pin, fed by the net that feeds the nearest leaf of
+# ungated registers of its clock, so that no clock gate stops it. Hung straight on a leaf, the SRAM's
+# 25 fF pin and the long wire to it gave over 300 ps of slew. Fed from higher up the tree to clock the
+# SRAM earlier, the long wire shifted whole halves of the tree and cost 60 ps of setup.
+set index 0
 foreach sram $srams {
   set port [dict get $sram_clocks [$sram getName]]
   set pin [[$sram findITerm clk] getBBox]
-  set best ""
+  set nearest ""
   foreach leaf [dict get $leaves $port] {
-    lassign $leaf net x y
+    lassign $leaf leaf_buffer x y gated
+    if {$gated} continue
     set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
-    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $leaf_buffer $distance] }
   }
-  [$sram findITerm clk] connect [lindex $best 0]
-  puts [format "SRAM %s on %s, %.1f um from its driver" [$sram getName] [[lindex $best 0] getName] \
-    [expr {[lindex $best 1] / double([$block getDbUnitsPerMicron])}]]
+  set feed [[[lindex $nearest 0] findITerm A] getNet]
+  [$sram findITerm clk] connect [new_clock_buffer sram_clock_$index [$pin xMin] [$pin yMin] $feed]
+  puts [format "SRAM %s from %s, %.1f um from the leaf buffer %s" [$sram getName] [$feed getName] \
+    [expr {[lindex $nearest 1] / double($dbu)}] [[lindex $nearest 0] getName]]
+  incr index
 }
-
 detailed_placement
 
 # Clock balance
@@ -91,7 +137,6 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 
 set port [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
-set dbu [$block getDbUnitsPerMicron]
 set location [list [expr {[$port xMin] / double($dbu)}] [expr {[$port yMin] / double($dbu) - 3}]]
 proc clock_gap {} {
   set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival cfg_clk slow]}]

@@ -103,8 +103,7 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets rerouted"
 
 global_route -end_incremental
-# Four threads keep the router under 20 GB, as in detailed routing.
-set_thread_count 4
+set_thread_count 6
 detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
 check_antennas
 

@@ -6,7 +6,8 @@ if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 read_db $build_dir/eco.odb
 
 # Fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold voltage has its own implant, so each gets fill of its own flavour.
+filler_placement [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 global_connect
 
 check_placement -verbose

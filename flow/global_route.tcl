@@ -15,6 +15,9 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The machine is shared, so pin access and routing keep to six threads whatever the command line gave.
+set_thread_count 6
+
 # Routing resources
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3-M7 0.25

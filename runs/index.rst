@@ -10,6 +10,8 @@ Run   RTL and flow                 Stage reached     WNS (ps)  TNS (ps)   Hold  
 2     as run 1                     detailed place    -98.8     -10,092    -         -         -      21,571       first_placement.rst
 3     RTL of 82046d9               detailed place    -1.2      -1.6       -         -         -      21,115       first_placement.rst
 4     as run 3, R1 fences          detailed place    0.0       0.0        +12.5     -         -      21,244       first_placement.rst
+5     run 4, stitched, trees       global route      -5.5      -9.7       -         0         -      -            first_back_end.rst
+6     run 5, balanced trees        global route      -8.6      -9.2       +9.5      0         -      21,690       first_back_end.rst
 ====  ===========================  ================  ========  =========  ========  ========  =====  ===========  =============================
 
-Area is the standard cells and the eight SRAMs (11,236 um2). Run 1's RTL was a snapshot taken during integration, before the lane and fold-buffer savings that landed in 82046d9. Hold is the worst hold slack at SS with ideal clocks, which says little before the tree is built.
+Area is the standard cells and the eight SRAMs (11,236 um2). Run 1's RTL was a snapshot taken during integration, before the lane and fold-buffer savings that landed in 82046d9. Hold is the worst hold slack at SS with ideal clocks in runs 1 to 4, which says little before the tree is built, and the worst over SS and FF with the built trees from run 5 on.

@@ -18,13 +18,13 @@ The picture is the placed block of run 4 (`make picture`); registers are coloure
 
 ## Targets and results
 
-Figures come from commit 7dc4015 (the RTL is unchanged since 82046d9). Timing is from the flow's own placed database, with ideal clocks, so it is an estimate until the clock tree and extraction are in. The SRAM's timing view is typical-only, and every figure that includes it is an estimate on that view.
+Placement figures come from commit 7dc4015, and run 6 from the back-end scripts as committed with its record (the RTL is unchanged since 82046d9). Timing is from the flow's own placed database, with ideal clocks, so it is an estimate until the clock tree and extraction are in. The SRAM's timing view is typical-only, and every figure that includes it is an estimate on that view.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
 | core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps | 0.8889 ns, slack >= 0 | WNS 0.0 ps, TNS 0.0 ps, placed, ideal clocks | run 4 |
 | cfg_clk (core_clk / 2) setup, 50 ps | 1.7778 ns | included in run 4 | run 4 |
-| hold at SS and FF, 8 ps | slack >= 0 | not yet measured (no clock tree) | |
+| hold at SS and FF, 8 ps | slack >= 0 | +9.5 ps after global routing, flow estimate | run 6 |
 | slice cycles at four lanes | 11,000 | 9,681 for every test slice | `signoff run --only bench`, workload |
 | SLVT share | 25% of cells | 6.8% (4,575 of 67,466), placed | run 4 |
 | starting utilization | 46% | 45.6% at floorplan, 47.8% placed | run 4 |
@@ -38,7 +38,7 @@ Figures come from commit 7dc4015 (the RTL is unchanged since 82046d9). Timing is
 
 ## Open items
 
-The block is placed but not yet stitched, clocked, routed or streamed, so the whole sign-off has not run. Every miss stands in `signoff/pending`. The lane count stays at four although two lanes would come nearer the 50,000-cell estimate, since two lanes miss the locked 11,000-cycle goal (see `runs/first_synthesis.rst`).
+The block is placed, stitched and globally routed, but detailed routing, finishing and GDS have not completed, so the whole sign-off has not run. After the clock trees and global routing (run 6, `runs/first_back_end.rst`) setup at SS is at -8.6 ps (TNS -9.2 ps), hold over SS and FF at +9.5 ps, and global routing has no overflow. Every miss stands in `signoff/pending`. The scan shift simulation and the clock skew and insertion-delay script are not landed yet. The lane count stays at four although two lanes would come nearer the 50,000-cell estimate, since two lanes miss the locked 11,000-cycle goal (see `runs/first_synthesis.rst`).
 
 ## Building and testing
 
@@ -52,4 +52,4 @@ make ci
 
 It runs the model's self-test, checks that the generated test slices are current, runs the arithmetic unit benches, the testbench with the RTL's assertions compiled in, the four-state reset check, `signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on that database in both modes, and the floorplan check on it. It ends with a line of passed and failed checks.
 
-Other targets: `make flow` (through detailed placement, `build/sce/placed.odb`), `make synth`, `make check-floorplan`, `make signoff-early`, `make model`, `make cases`, `make picture`. `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
+Other targets: `make flow` (through detailed placement, `build/sce/placed.odb`), `make stitch`, `make cts`, `make groute`, `make route`, `make eco`, `make final` (the back-end stages, in development), `make signoff` (the whole sign-off on the final layout), `make synth`, `make check-floorplan`, `make signoff-early`, `make model`, `make cases`, `make picture`. `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
