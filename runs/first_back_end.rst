@@ -33,7 +33,11 @@ With the balanced trees, hold repair inserted 3,290 buffers. After the tree stag
 
 and, after its incremental repair (246 more hold buffers), setup WNS -8.6 ps and TNS -9.2 ps at SS, with the worst hold slack +9.5 ps. Placement utilization after the tree and repair is 49%.
 
+The scan shift simulation (``tests/scan/run.sh``) drives both clock ports at 5.0 ns in phase with ``test_mode`` and ``scan_en`` high, flushes a pattern through all 16 chains and compares every bit. It passed on the stitched netlist and on the netlist after the trees (17 passed, 0 failed, about 2.5 minutes each). A copy with one chain's scan input tied low gave 15 passed, 2 failed.
+
+Detailed routing of run 6 needs about 20 GB at its peak, with six threads. One earlier route ran out of memory and one stopped in the keep-out check, which has since been rewritten to run after the database is saved.
+
 Not yet run
 -----------
 
-Detailed routing of run 6, the ECO stage, finishing, GDS, the scan shift simulation and the whole sign-off. These are the next work.
+Detailed routing of run 6 to its end, the ECO stage, finishing, GDS, the scan shift simulation on the final netlist and the whole sign-off. These are the next work.

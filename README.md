@@ -38,7 +38,7 @@ Placement figures come from commit 7dc4015, and run 6 from the back-end scripts 
 
 ## Open items
 
-The block is placed, stitched and globally routed, but detailed routing, finishing and GDS have not completed, so the whole sign-off has not run. After the clock trees and global routing (run 6, `runs/first_back_end.rst`) setup at SS is at -8.6 ps (TNS -9.2 ps), hold over SS and FF at +9.5 ps, and global routing has no overflow. Every miss stands in `signoff/pending`. The scan shift simulation and the clock skew and insertion-delay script are not landed yet. The lane count stays at four although two lanes would come nearer the 50,000-cell estimate, since two lanes miss the locked 11,000-cycle goal (see `runs/first_synthesis.rst`).
+The block is placed, stitched and globally routed, but detailed routing, finishing and GDS have not completed, so the whole sign-off has not run. After the clock trees and global routing (run 6, `runs/first_back_end.rst`) setup at SS is at -8.6 ps (TNS -9.2 ps), hold over SS and FF at +9.5 ps, and global routing has no overflow. Every miss stands in `signoff/pending`. The scan shift simulation (`tests/scan/run.sh`) flushed every chain of the stitched and of the clock-tree netlists of run 6 (17 passed, 0 failed, and it fails on a chain with one scan input tied low); it has not run on a final netlist. The clock skew and insertion-delay script is not landed yet. The SRAM has no layout in the platform, so it will be an empty cell in the GDS. The lane count stays at four although two lanes would come nearer the 50,000-cell estimate, since two lanes miss the locked 11,000-cycle goal (see `runs/first_synthesis.rst`).
 
 ## Building and testing
 
