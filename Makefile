@@ -53,7 +53,7 @@ $(BUILD)/repair.stamp: flow/repair.tcl flow/settings.tcl constraints/flow.sdc co
   $(BUILD)/global_place.odb FORCE
 	$(call stamp)
 
-$(BUILD)/placed.stamp: flow/detail_place.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
+$(BUILD)/placed.stamp: flow/detail_place.tcl flow/fences.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
   $(BUILD)/repair.odb FORCE
 	$(call stamp)
 

@@ -1,6 +1,6 @@
 # Back end, from the placed database to GDS
 
-.PHONY: stitch cts groute route eco final scan-sim
+.PHONY: stitch cts groute route eco final scan-sim handoff
 
 stitch: $(BUILD)/stitched.odb
 cts: $(BUILD)/cts.odb
@@ -15,22 +15,22 @@ JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 ROUTER_ALLOCATOR := $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC))
 
 # Stage stamps
-$(BUILD)/stitched.stamp: flow/scan_stitch.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
+$(BUILD)/stitched.stamp: flow/scan_stitch.tcl flow/fences.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
   $(BUILD)/placed.odb FORCE
 	$(call stamp)
 
-$(BUILD)/cts.stamp: flow/cts.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
+$(BUILD)/cts.stamp: flow/cts.tcl flow/fences.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
   $(BUILD)/stitched.odb FORCE
 	$(call stamp)
 
-$(BUILD)/global_route.stamp: flow/global_route.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
+$(BUILD)/global_route.stamp: flow/global_route.tcl flow/fences.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
   $(BUILD)/cts.odb FORCE
 	$(call stamp)
 
 $(BUILD)/routed.stamp: flow/detail_route.tcl flow/settings.tcl $(BUILD)/global_route.odb FORCE
 	$(call stamp)
 
-$(BUILD)/eco.stamp: flow/eco.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
+$(BUILD)/eco.stamp: flow/eco.tcl flow/fences.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
   $(BUILD)/routed.odb FORCE
 	$(call stamp)
 
@@ -71,3 +71,12 @@ $(BUILD)/final.odb: $(BUILD)/final.stamp
 # Scan shift on the final netlist
 scan-sim: $(BUILD)/final.odb
 	tests/scan/run.sh $(BUILD)/final.v
+
+# Hand-off views, one session a corner, since with both corners loaded the fast view would take the
+# slow corner's delays
+handoff: $(BUILD)/final.odb
+	for corner in SS FF; do \
+	  BUILD_DIR=$(BUILD) VIEW_CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	done
+	ls -l $(BUILD)/handoff

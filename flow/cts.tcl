@@ -1,6 +1,7 @@
 # Clock trees, then repair at the slow and fast corners
 
 source flow/settings.tcl
+source flow/fences.tcl
 if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 
 set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
@@ -128,7 +129,7 @@ foreach sram $srams {
     [expr {[lindex $nearest 1] / double($dbu)}] [[lindex $nearest 0] getName]]
   incr index
 }
-detailed_placement
+legalize
 
 # Clock balance
 # Paths between the two clocks are single-cycle paths, so cfg_clk's short tree gets buffers at its
@@ -157,7 +158,7 @@ while {$gap > $step / 2 && $delay_buffers < 20} {
 }
 puts "Clock balance: $delay_buffers buffers at the cfg_clk root"
 
-detailed_placement
+legalize
 read_sdc $flow_sdc
 estimate_parasitics -placement
 
@@ -173,7 +174,7 @@ set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 

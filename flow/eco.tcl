@@ -1,6 +1,7 @@
 # Timing ECO on the routed layout
 
 source flow/settings.tcl
+source flow/fences.tcl
 if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 
 set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
@@ -78,7 +79,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend held $inst
 }
-detailed_placement
+legalize
 foreach inst $held { $inst setPlacementStatus PLACED }
 
 # Wires of every net whose pins changed or moved go, and the router draws them again.

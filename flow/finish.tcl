@@ -18,6 +18,12 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
+# Parasitics
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+
 # GDS
 # The platform's .lyt names only the technology LEF, and KLayout reads its LEF paths from the DEF's
 # folder, so we write a copy beside the DEF that names every LEF by its full path. Without the cell

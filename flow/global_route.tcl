@@ -1,6 +1,7 @@
 # Global routing and repair on its parasitics
 
 source flow/settings.tcl
+source flow/fences.tcl
 if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 
 set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
@@ -31,7 +32,7 @@ estimate_parasitics -global_routing
 repair_design
 
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
@@ -39,7 +40,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair_timing.rpt
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing unless that changes.

@@ -1,6 +1,7 @@
 # Scan chains by location
 
 source flow/settings.tcl
+source flow/fences.tcl
 if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 
 source $platform_dir/liberty_suppressions.tcl
@@ -237,7 +238,7 @@ global_connect
 estimate_parasitics -placement
 repair_design
 
-detailed_placement
+legalize
 check_placement -verbose
 
 estimate_parasitics -placement

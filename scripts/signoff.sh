@@ -3,15 +3,17 @@
 cd "$(dirname "$0")/.."
 
 build=build/sce
+own=build/signoff-own
 passed=0
 failed=0
 failures=""
-mkdir -p build/signoff-own
+rm -rf $own
+mkdir -p $own
 
 step() {
   local name=$1
   shift
-  local log=build/signoff-own/$name.log
+  local log=$own/$name.log
   echo "== $name"
   if "$@" > "$log" 2>&1; then
     passed=$((passed + 1))
@@ -22,11 +24,36 @@ step() {
   tail -n 4 "$log" | sed 's/^/   /'
 }
 
+# Clock insertion and skew, one session for each mode and corner
+clock_report() {
+  local status=0
+  for mode in func shift; do
+    for corner in SS TT FF; do
+      CLOCK_MODE=$mode CLOCK_CORNER=$corner openroad -exit -no_init -threads 4 scripts/clock_report.tcl \
+        | grep -E "^(Clock|PASS|FAIL|Error)" || status=1
+      [ "${PIPESTATUS[0]}" -eq 0 ] || status=1
+    done
+  done
+  return $status
+}
+
+# The workload's slice count, from the assertion run, against the limit and the model
+slice_cycles() {
+  local measured predicted
+  measured=$(sed -n 's/^FIGURE slice_cycles \([0-9]*\)$/\1/p' build/assert/run.test=workload.log)
+  predicted=$(/usr/bin/python3 model/sce_model.py --cycles | sed -n 's/^slice *\([0-9]*\)$/\1/p')
+  echo "slice_cycles $measured, model $predicted, limit 11000"
+  [ -n "$measured" ] && [ -n "$predicted" ] && [ "$measured" -le 11000 ] && [ "$measured" -eq "$predicted" ]
+}
+
 step signoff signoff run signoff/sce.toml -j 8
 step scan-shift tests/scan/run.sh $build/final.v
 step xcheck tests/xcheck/run.sh
+step assertions tests/assert/run.sh
+step slice-cycles slice_cycles
 step floorplan make --no-print-directory check-floorplan CHECK_DB=$build/final.odb
 step slvt-share env SHARE_DB=$build/final.odb openroad -exit -no_init scripts/slvt_share.tcl
+step clocks clock_report
 
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"

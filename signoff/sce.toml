@@ -1,10 +1,17 @@
 include = "signoff/sce.limits.toml"
 design = "design.json"
 
+# The block has about 75,000 cells, and its gate-level runs and decks take longer than the defaults allow.
+patience = 3
+
+# The flow's build folder, which a development run may point elsewhere
+[vars]
+build = "build/sce"
+
 [files]
-synth = "build/sce/synth.v"
-odb = "build/sce/final.odb"
-gds = "build/sce/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

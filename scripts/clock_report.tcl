@@ -1,0 +1,76 @@
+# Clock insertion delay and skew on the final layout, one mode and corner a session
+
+source flow/settings.tcl
+
+set checked_db [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build_dir/final.odb"}]
+set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "$build_dir/final.spef"}]
+set mode $::env(CLOCK_MODE)
+set corner $::env(CLOCK_CORNER)
+
+# Paths between the clocks are single-cycle paths, so we hold the mean arrivals of their
+# registers to within the core_clk setup uncertainty of each other.
+set gap_limit 25.0
+
+set corner_libs [lmap lib $slow_libs { string map [list _SS_ _${corner}_] $lib }]
+source $platform_dir/liberty_suppressions.tcl
+foreach lib $corner_libs { read_liberty $lib }
+read_db $checked_db
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
+proc arrival {pin} {
+  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+  if {$path eq "NULL"} { return {} }
+  return [$path arrival]
+}
+
+proc summary {pins} {
+  set times {}
+  foreach pin $pins {
+    set time [arrival $pin]
+    if {$time ne ""} { lappend times [sta::time_sta_ui $time] }
+  }
+  if {![llength $times]} { return {} }
+  set sorted [lsort -real $times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list [llength $times] [lindex $sorted 0] [lindex $sorted end] $mean]
+}
+
+set failed 0
+set means {}
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  set registers [all_registers -clock $clock -rise_clock -clock_pins]
+  set srams [lsearch -all -inline -glob [lmap pin $registers { get_full_name $pin }] *u_macro/clk]
+  set flops [lmap pin $registers {
+    if {[string match *u_macro/clk [get_full_name $pin]]} continue
+    set pin
+  }]
+  set found [summary $flops]
+  if {![llength $found]} {
+    puts "FAIL $mode $corner $clock: no register clock pin has an arrival"
+    incr failed
+    continue
+  }
+  lassign $found count earliest latest mean
+  dict set means $clock $mean
+  puts [format "Clock %s %s %s: %d registers, insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+    $mode $corner $clock $count $earliest $latest $mean [expr {$latest - $earliest}]]
+  if {[llength $srams]} {
+    lassign [summary [get_pins $srams]] count earliest latest
+    puts [format "Clock %s %s %s: %d SRAMs, insertion %.1f to %.1f ps, %+.1f ps from the register mean" \
+      $mode $corner $clock $count $earliest $latest [expr {($earliest + $latest) / 2 - $mean}]]
+  }
+}
+
+if {[dict size $means] != 2} {
+  puts "FAIL $mode $corner: expected core_clk and cfg_clk, found [dict keys $means]"
+  incr failed
+} else {
+  set gap [expr {[dict get $means cfg_clk] - [dict get $means core_clk]}]
+  set verdict [expr {abs($gap) <= $gap_limit ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} { incr failed }
+  puts [format "%s %s %s: cfg_clk mean %+.1f ps from core_clk mean, limit %.0f ps" $verdict $mode $corner $gap $gap_limit]
+}
+
+exit [expr {$failed ? 1 : 0}]
