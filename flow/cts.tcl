@@ -108,10 +108,12 @@ dict for {port found} $leaves {
 }
 
 # SRAM clocks back on the tree
-# Each SRAM gets a buffer of its own beside its clock pin, fed by the net that feeds the nearest leaf of
-# ungated registers of its clock, so that no clock gate stops it. Hung straight on a leaf, the SRAM's
-# 25 fF pin and the long wire to it gave over 300 ps of slew. Fed from higher up the tree to clock the
-# SRAM earlier, the long wire shifted whole halves of the tree and cost 60 ps of setup.
+# Each SRAM gets a buffer of its own beside the nearest leaf buffer of ungated registers of its clock,
+# fed by the same net, so that it switches with that leaf and no clock gate stops it. The long wire
+# to the SRAM's clock pin then follows the buffer. With the buffer at the pin, that wire came before
+# it, and the SRAMs were clocked about 80 ps after their registers, which cost hold buffers on every
+# SRAM input. Fed from higher up the tree, the long wire shifted whole halves of the tree and cost
+# 60 ps of setup.
 set index 0
 foreach sram $srams {
   set port [dict get $sram_clocks [$sram getName]]
@@ -121,12 +123,13 @@ foreach sram $srams {
     lassign $leaf leaf_buffer x y gated
     if {$gated} continue
     set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
-    if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $leaf_buffer $distance] }
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $leaf_buffer $distance $x $y] }
   }
-  set feed [[[lindex $nearest 0] findITerm A] getNet]
-  [$sram findITerm clk] connect [new_clock_buffer sram_clock_$index [$pin xMin] [$pin yMin] $feed]
-  puts [format "SRAM %s from %s, %.1f um from the leaf buffer %s" [$sram getName] [$feed getName] \
-    [expr {[lindex $nearest 1] / double($dbu)}] [[lindex $nearest 0] getName]]
+  lassign $nearest leaf_buffer distance x y
+  set feed [[$leaf_buffer findITerm A] getNet]
+  [$sram findITerm clk] connect [new_clock_buffer sram_clock_$index $x $y $feed]
+  puts [format "SRAM %s from %s beside the leaf buffer %s, %.1f um from its clock pin" [$sram getName] \
+    [$feed getName] [$leaf_buffer getName] [expr {$distance / double($dbu)}]]
   incr index
 }
 legalize
