@@ -2,16 +2,31 @@
 
 # Cells that repair or the tree builder put between two SRAMs of a pair cannot be moved past the
 # SRAMs by the legalizer, so every new cell standing in a channel joins that channel's fence first.
+# Hold buffers on SRAM inputs are first placed on the SRAM's pins, over the SRAM itself, and the
+# only room near them is the channel, so cells over either SRAM of the pair join it too.
 proc legalize {} {
   set block [ord::get_db_block]
+  set beside [expr {round(2 * $::macro_halo * [$block getDbUnitsPerMicron])}]
+  set macros [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    $inst getBBox
+  }]
   foreach region [$block getRegions] {
     set group [lindex [$region getGroups] 0]
     set box [lindex [$region getBoundaries] 0]
+    set reach [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach macro $macros {
+      if {[$macro yMax] <= [$box yMin] || [$macro yMin] >= [$box yMax]} continue
+      if {[$macro xMax] < [$box xMin] - $beside || [$macro xMin] > [$box xMax] + $beside} continue
+      lassign $reach x1 y1 x2 y2
+      set reach [list [expr {min($x1, [$macro xMin])}] $y1 [expr {max($x2, [$macro xMax])}] $y2]
+    }
+    lassign $reach x1 y1 x2 y2
     set joined 0
     foreach inst [$block getInsts] {
       if {[$inst isFixed] || [$inst getGroup] ne "NULL"} continue
       lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
         $group addInst $inst
         incr joined
       }

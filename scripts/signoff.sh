@@ -46,7 +46,8 @@ slice_cycles() {
   [ -n "$measured" ] && [ -n "$predicted" ] && [ "$measured" -le 11000 ] && [ "$measured" -eq "$predicted" ]
 }
 
-step signoff signoff run signoff/sce.toml -j 8
+# SIGNOFF_RECORD=1 also writes runs/signoff.csv from this run, to be committed
+step signoff signoff run signoff/sce.toml -j 8 ${SIGNOFF_RECORD:+--record}
 step scan-shift tests/scan/run.sh $build/final.v
 step xcheck tests/xcheck/run.sh
 step assertions tests/assert/run.sh
