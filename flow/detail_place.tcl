@@ -9,7 +9,7 @@ read_sdc $flow_sdc
 source $platform_dir/setRC.tcl
 
 source flow/fences.tcl
-legalize
+legalize 0
 optimize_mirroring
 check_placement -verbose
 

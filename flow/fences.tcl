@@ -3,8 +3,10 @@
 # Cells that repair or the tree builder put between two SRAMs of a pair cannot be moved past the
 # SRAMs by the legalizer, so every new cell standing in a channel joins that channel's fence first.
 # Hold buffers on SRAM inputs are first placed on the SRAM's pins, over the SRAM itself, and the
-# only room near them is the channel, so cells over either SRAM of the pair join it too.
-proc legalize {} {
+# only room near them is the channel, so after repair cells over either SRAM of the pair join it too.
+# Global placement also leaves ordinary logic over the SRAMs, which belongs outside, so the
+# first legalization leaves that out.
+proc legalize {{over_srams 1}} {
   set block [ord::get_db_block]
   set beside [expr {round(2 * $::macro_halo * [$block getDbUnitsPerMicron])}]
   set macros [lmap inst [$block getInsts] {
@@ -15,7 +17,7 @@ proc legalize {} {
     set group [lindex [$region getGroups] 0]
     set box [lindex [$region getBoundaries] 0]
     set reach [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    foreach macro $macros {
+    foreach macro [expr {$over_srams ? $macros : {}}] {
       if {[$macro yMax] <= [$box yMin] || [$macro yMin] >= [$box yMax]} continue
       if {[$macro xMax] < [$box xMin] - $beside || [$macro xMin] > [$box xMax] + $beside} continue
       lassign $reach x1 y1 x2 y2
