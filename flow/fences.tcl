@@ -1,11 +1,21 @@
 # Legalization inside the channel fences
 
+# Cells on a clock net
+proc clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
 # Cells that repair or the tree builder put between two SRAMs of a pair cannot be moved past the
 # SRAMs by the legalizer, so every new cell standing in a channel joins that channel's fence first.
 # Hold buffers on SRAM inputs are first placed on the SRAM's pins, over the SRAM itself, and the
 # only room near them is the channel, so after repair cells over either SRAM of the pair join it too.
 # Global placement also leaves ordinary logic over the SRAMs, which belongs outside, so the
 # first legalization leaves that out.
+# Clock buffers over an SRAM are legalized outside, next to the rest of their tree.
 proc legalize {{over_srams 1}} {
   set block [ord::get_db_block]
   set beside [expr {round(2 * $::macro_halo * [$block getDbUnitsPerMicron])}]
@@ -28,10 +38,11 @@ proc legalize {{over_srams 1}} {
     foreach inst [$block getInsts] {
       if {[$inst isFixed] || [$inst getGroup] ne "NULL"} continue
       lassign [$inst getLocation] x y
-      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-        $group addInst $inst
-        incr joined
-      }
+      if {$x < $x1 || $x >= $x2 || $y < $y1 || $y >= $y2} continue
+      set in_channel [expr {$x >= [$box xMin] && $x < [$box xMax]}]
+      if {!$in_channel && [clock_cell $inst]} continue
+      $group addInst $inst
+      incr joined
     }
     puts "Channel [$region getName]: [llength [$group getInsts]] cells, $joined joined"
   }
