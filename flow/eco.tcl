@@ -27,13 +27,14 @@ proc extract {} {
   read_spef -corner fast $::build_dir/eco.spef
 }
 
+# The constraints set no fanout limit, and OpenSTA's fanout count crashed here (signal 11 in
+# CheckFanouts) on the routed block, so fanout is left to sign-off's electrical check.
 proc violations {} {
   set found [dict create \
     setup [expr {[sta::worst_slack_cmd max] < 0}] \
     hold [expr {[sta::worst_slack_cmd min] < 0}] \
     slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count] \
-    fanout [sta::max_fanout_violation_count]]
+    capacitance [sta::max_capacitance_violation_count]]
   puts "ECO violations: $found"
   return [tcl::mathop::+ {*}[dict values $found]]
 }
