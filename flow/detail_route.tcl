@@ -15,6 +15,12 @@ check_antennas
 
 write_db $build_dir/routed.odb
 
+# Parasitics for the ECO
+# Extraction drops the router's patches from the database in memory, so it follows write_db.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/routed.spef
+
 # Keep-out
 # The floorplan's obstructions keep the router off M1 to M4 there, and we count what it drew all the same.
 set block [ord::get_db_block]

@@ -19,12 +19,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set hold_margin 5
 
-# Parasitics from the routing, the same for both corners
-proc extract {} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/eco.spef
-  read_spef -corner slow $::build_dir/eco.spef
-  read_spef -corner fast $::build_dir/eco.spef
+# Parasitics
+# Extraction drops the router's patches from the database in memory, and a detailed route after it
+# then saw a million violations, so the routed stage extracts after writing its database and the
+# ECO reads that SPEF. The ECO's own extraction comes after eco.odb is written.
+proc read_parasitics {spef} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
 }
 
 # The constraints set no fanout limit, and OpenSTA's fanout count crashed here (signal 11 in
@@ -39,8 +40,7 @@ proc violations {} {
   return [tcl::mathop::+ {*}[dict values $found]]
 }
 
-define_process_corner -ext_model_index 0 X
-extract
+read_parasitics $build_dir/routed.spef
 report_tns
 report_wns
 report_worst_slack -min
@@ -108,11 +108,13 @@ global_route -end_incremental
 set_thread_count 6
 detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
 check_antennas
+write_db $build_dir/eco.odb
 
-extract
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco.spef
+read_parasitics $build_dir/eco.spef
 report_tns
 report_wns
 report_worst_slack -min
 violations
-
-write_db $build_dir/eco.odb
