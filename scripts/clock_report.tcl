@@ -18,9 +18,10 @@ read_db $checked_db
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+sta::find_timing
 
 proc arrival {pin} {
-  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL"} { return {} }
   return [$path arrival]
 }
@@ -40,12 +41,12 @@ proc summary {pins} {
 set failed 0
 set means {}
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-  set registers [all_registers -clock $clock -rise_clock -clock_pins]
-  set srams [lsearch -all -inline -glob [lmap pin $registers { get_full_name $pin }] *u_macro/clk]
-  set flops [lmap pin $registers {
-    if {[string match *u_macro/clk [get_full_name $pin]]} continue
-    set pin
-  }]
+  set registers [all_registers -rise_clock $clock -clock_pins]
+  set srams {}
+  set flops {}
+  foreach pin $registers {
+    if {[string match *u_macro/clk [get_full_name $pin]]} { lappend srams $pin } else { lappend flops $pin }
+  }
   set found [summary $flops]
   if {![llength $found]} {
     puts "FAIL $mode $corner $clock: no register clock pin has an arrival"
@@ -57,7 +58,7 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   puts [format "Clock %s %s %s: %d registers, insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
     $mode $corner $clock $count $earliest $latest $mean [expr {$latest - $earliest}]]
   if {[llength $srams]} {
-    lassign [summary [get_pins $srams]] count earliest latest
+    lassign [summary $srams] count earliest latest
     puts [format "Clock %s %s %s: %d SRAMs, insertion %.1f to %.1f ps, %+.1f ps from the register mean" \
       $mode $corner $clock $count $earliest $latest [expr {($earliest + $latest) / 2 - $mean}]]
   }
