@@ -56,7 +56,7 @@ $(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
 $(BUILD)/routed.odb: $(BUILD)/routed.stamp
 	BUILD_DIR=$(BUILD) $(ROUTER_ALLOCATOR) $(TIMED) -o $(LOGS)/detail_route.time $(OPENROAD) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 \
 	  || { tail -20 $(LOGS)/detail_route.log; exit 1; }
-	grep -E "Number of violations|^Total wire length|^Keep-out" $(LOGS)/detail_route.log | tail -3
+	grep -E "Number of violations|^Total wire length" $(LOGS)/detail_route.log | tail -2
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	BUILD_DIR=$(BUILD) $(ROUTER_ALLOCATOR) $(TIMED) -o $(LOGS)/eco.time $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 \

@@ -33,7 +33,7 @@ proc cell_area {block} {
   set area 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE_WELLTAP"} continue
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   return $area
@@ -71,7 +71,7 @@ judge [expr {![llength $intruders]}] keepout_cells "[llength $intruders] cells o
 set rows [lmap row [$block getRows] { if {![overlaps [$row getBBox] $keepout]} continue; $row getName }]
 judge [expr {![llength $rows]}] keepout_rows "[llength $rows] rows inside"
 
-# The grid and the pins are checked shape by shape. Signal wires are kept out by the blockages below.
+# The grid and the pins are checked shape by shape.
 set low_layers {M1 M2 M3 M4}
 set shapes 0
 foreach net [$block getNets] {
@@ -96,6 +96,51 @@ foreach bterm [$block getBTerms] {
   }
 }
 judge [expr {$shapes == 0}] keepout_shapes "$shapes M1 to M4 shapes inside"
+
+# Signal wires, walked segment by segment, in the keep-out below M5 and on the top's layers
+set keepout_left [lindex $keepout 0]
+set keepout_top [lindex $keepout 3]
+set top_layers {M8 M9 Pad}
+
+proc wire_hits {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set inside 0
+  set high 0
+  set previous {}
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] x y
+      set layer [[$decoder getLayer] getName]
+      if {$layer in $::top_layers} { incr high }
+      lassign [expr {[llength $previous] && [lindex $previous 2] eq $layer ? $previous : [list $x $y]}] from_x from_y
+      if {$layer in $::low_layers && max($x, $from_x) > $::keepout_left && min($y, $from_y) < $::keepout_top} { incr inside }
+      set previous [list $x $y $layer]
+    } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      lassign $previous x y
+      if {[[$via getBottomLayer] getName] in $::low_layers && $x > $::keepout_left && $y < $::keepout_top} { incr inside }
+      set previous [list $x $y [[$decoder getLayer] getName]]
+    } elseif {$opcode != $::odb::dbWireDecoder_RECT} {
+      set previous {}
+    }
+  }
+  return [list $inside $high]
+}
+
+set intruders {}
+set high_nets {}
+set routed 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  incr routed
+  lassign [wire_hits $wire] inside high
+  if {$inside} { lappend intruders [$net getName] }
+  if {$high} { lappend high_nets [$net getName] }
+}
+judge [expr {![llength $intruders]}] keepout_wires \
+  "[llength $intruders] of $routed routed nets on M1 to M4 inside ([join [lrange $intruders 0 4] ", "])"
 
 set covered {}
 foreach obstruction [$block getObstructions] {
@@ -195,6 +240,7 @@ foreach net [$block getNets] {
   }
 }
 judge [expr {$high_shapes == 0}] grid_layers "$high_shapes grid shapes on M8 or M9"
+judge [expr {![llength $high_nets]}] signal_layers "[llength $high_nets] routed nets on M8 or M9 ([join [lrange $high_nets 0 4] ", "])"
 
 puts "check_floorplan: $passed passed, $failed failed"
 exit [expr {$failed > 0}]
