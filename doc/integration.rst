@@ -44,3 +44,23 @@ Keep-out
 --------
 
 The southeast corner of the block holds a 20 x 20 um keep-out for the die's voltage and thermal monitor. The block places no cells or macros and draws no M1 to M4 shapes there. The block's M5 to M7 straps do cross it.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final block into ``build/sce/handoff``. Each timing view is written in an openroad session of its own, since with both corners loaded the fast view would take the slow corner's delays. The views leave out the port driver of the constraints, because the timing model writer would count the clock port's driving cell into every arc.
+
+======================  ================================================
+File                    View
+======================  ================================================
+``sce.gds``             layout, with the SRAMs as empty cells
+``sce.lef``             abstract
+``sce.v``               netlist of the final layout
+``sce.spef``            parasitics of the final layout, one set of rules
+``sce_SS.lib``          timing model at SS, 0.63 V, 100 C
+``sce_FF.lib``          timing model at FF
+``sce.func.sdc``        constraints in func mode
+``sce.shift.sdc``       constraints in shift mode
+======================  ================================================
+
+The platform ships no layout for the SRAM, so the GDS carries it as an empty cell of the right name, and the die's stream-out must merge the SRAM layout in. The SRAM's own timing view is typical-only, so the timing models are estimates on every path through an SRAM.

@@ -355,3 +355,19 @@ Verification
 ------------
 
 The reference model computes every result of a slice bit-exactly from the stream and the challenges, and predicts the cycles of each pass. It generates the test slices and their expected results in tests/cases. The self-checking testbench drives the block's ports only, compares every result beat with the model's, and measures ``slice_cycles`` over a sustained run of several slices back to back, from the first accepted stream beat to the last accepted result beat, with challenge waits taken out.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands in commit 82046d9, the last commit that changed ``rtl/``. The whole sign-off run of the block (run 8 in the run records) called for no RTL change, and its misses are timing and layout work. From here on an RTL change needs a reason from a report, a review or a failing test, and it is made as an ECO.
+
+The outline is frozen with it.
+
+=====  ===================  =============
+Area   Width x height (um)  Area (um2)
+=====  ===================  =============
+Die    207.954 x 218.160    45,367.2
+Core   205.794 x 216.000    44,451.5
+=====  ===================  =============
+
+The core sits 1.08 um inside the die on every side.
