@@ -2,9 +2,9 @@
 
 Hesdin-SCE is the small-field sumcheck engine of a zero-knowledge prover die. It streams in one slice of two multilinear tables (1,024 entries each over p = 2^31 - 2^27 + 1, in Montgomery form), runs the ten local rounds of a degree-two sumcheck with the quartic extension F_p[x]/(x^4 - 11) after the first challenge, and returns each round's two values and the final folded values. It is one flat ASAP7 block, `sce`, at 1.125 GHz, with four multiplier lanes, one shared Montgomery reducer and eight 256x128 SRAMs around the operand network.
 
-![Placed block, run 4: SRAM pairs in the corners, lanes red, crossbar and fold buffer orange, reducer and sum tree blue, sequencer purple, bank registers brown in the channels, stream unpacker green, AXI4-Lite registers pink, other logic grey, keep-out yellow](doc/layout.png)
+![Final layout of run 8: SRAM pairs in the corners, lanes red, crossbar and fold buffer orange, reducer and sum tree blue, sequencer purple, bank registers brown in the channels, stream unpacker green, AXI4-Lite registers pink, other logic grey, keep-out yellow](doc/layout.png)
 
-The picture is the placed block of run 4 (`make picture`); registers are coloured by unit, and the logic between them is grey. The block is not routed yet, and it is **not signed off**.
+The picture shows the cells of the final layout of run 8 (`make picture PICTURE_DB=build/sce/final.odb`), with registers coloured by unit and the logic between them grey. The block is routed to GDS, and it is **not signed off**: setup at SS misses by 27.7 ps, hold at FF by 1.7 ps on one scan path, and two pins exceed the slew limit (see Open items).
 
 ## Documents
 
