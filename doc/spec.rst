@@ -268,7 +268,7 @@ The die delivers cfg_clk rising with every second rising edge of core_clk. The c
 Clock trees
 ~~~~~~~~~~~
 
-Each clock gets its own tree of BUFx12 buffers from the tree builder, with the clock wires estimated on M5. The SRAM clock pins are taken off the clock nets before the trees are built, because the tree builder would give the SRAMs a tree of their own that arrives well apart from the registers. Each SRAM then gets a buffer of its own beside the nearest leaf buffer of ungated core_clk registers, fed by the same net, so that it switches with those registers and the long wire to its clock pin comes after the buffer. Sinks more than 40 um from their leaf buffer get a buffer of their own beside them.
+Each clock gets its own tree of BUFx12 buffers from the tree builder, with the clock wires estimated on M5. The SRAM clock pins are taken off the clock nets before the trees are built, because the tree builder would give the SRAMs a tree of their own that arrives well apart from the registers. Each SRAM then gets a buffer of its own beside the nearest leaf buffer of ungated core_clk registers, fed by the same net, and the long wire to its clock pin comes after the buffer. The SRAMs are then clocked about 60 ps after the mean of the core_clk registers at SS, which costs hold buffers on their inputs and is the next thing to improve in the tree. Sinks more than 40 um from their leaf buffer get a buffer of their own beside them.
 
 Paths between the two clocks are single-cycle paths, so buffers at the cfg_clk root delay it until the mean arrival of its registers matches core_clk's at SS. The port budgets count from each clock's mean arrival, and the constraints are read again once the trees are built, so that the port delays follow them.
 

@@ -109,11 +109,11 @@ dict for {port found} $leaves {
 
 # SRAM clocks back on the tree
 # Each SRAM gets a buffer of its own beside the nearest leaf buffer of ungated registers of its clock,
-# fed by the same net, so that it switches with that leaf and no clock gate stops it. The long wire
-# to the SRAM's clock pin then follows the buffer. With the buffer at the pin, that wire came before
-# it, and the SRAMs were clocked about 80 ps after their registers, which cost hold buffers on every
-# SRAM input. Fed from higher up the tree, the long wire shifted whole halves of the tree and cost
-# 60 ps of setup.
+# fed by the same net, so that no clock gate stops it, and the long wire to the SRAM's clock pin
+# follows the buffer. At the pin itself the buffer could not be legalized at the die's edge (DPL-0036).
+# Extracted, this clocks the SRAMs about 60 ps after the register mean at SS, against 28 ps with the
+# buffer at the pin, and that costs hold buffers on every SRAM input. Fed from higher up the tree,
+# the long wire shifted whole halves of the tree and cost 60 ps of setup.
 set index 0
 foreach sram $srams {
   set port [dict get $sram_clocks [$sram getName]]

@@ -10,35 +10,53 @@ The picture shows the cells of the final layout of run 8 (`make picture PICTURE_
 
 | Document | Contents |
 |---|---|
-| `doc/spec.rst` | the specification: arithmetic, formats, schedule, banks, operand network, units, clocks, resets, modes, floorplan, power grid, port budgets |
+| `doc/spec.rst` | the specification: arithmetic, formats, schedule, banks, operand network, units, clocks and clock trees, resets, modes, floorplan, power grid, port budgets, RTL freeze |
 | `doc/interface.rst` | every port and register, handshakes, counter timing, and the outcome wherever requests meet |
-| `doc/integration.rst` | what the die provides: clock phase and skew, divider bypass in shift, reset neighbours, power hand-off, keep-out |
+| `doc/integration.rst` | what the die provides: clock phase and skew, divider bypass in shift, reset neighbours, power hand-off, keep-out, and the hand-off views |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
 | `runs/index.rst` | the table of flow runs and the record of each run that decided something |
 
 ## Targets and results
 
-Placement figures come from commit 7dc4015, and run 6 from the back-end scripts as committed with its record (the RTL is unchanged since 82046d9). Timing is from the flow's own placed database, with ideal clocks, so it is an estimate until the clock tree and extraction are in. The SRAM's timing view is typical-only, and every figure that includes it is an estimate on that view.
+Every figure below comes from run 8, the whole sign-off (`make signoff`) of the block rebuilt from a clean checkout, with the RTL of 82046d9 and the flow as committed in 7f243cd (`runs/full_pass.rst` gives the commit of each stage). The block has one level, so its own sign-off timing is its flat timing. The SRAM's timing view is typical-only, so every timing, power and drop figure that includes an SRAM is an estimate on that view.
 
-| Target | Limit | Measured | From |
-|---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps | 0.8889 ns, slack >= 0 | WNS 0.0 ps, TNS 0.0 ps, placed, ideal clocks | run 4 |
-| cfg_clk (core_clk / 2) setup, 50 ps | 1.7778 ns | included in run 4 | run 4 |
-| hold at SS and FF, 8 ps | slack >= 0 | +9.5 ps after global routing, flow estimate | run 6 |
-| slice cycles at four lanes | 11,000 | 9,681 for every test slice | `signoff run --only bench`, workload |
-| SLVT share | 25% of cells | 6.8% (4,575 of 67,466), placed | run 4 |
-| starting utilization | 46% | 45.6% at floorplan, 47.8% placed | run 4 |
-| outline aspect | 1.0 to 1.2 | 1.05, die 207.954 x 218.160 um | run 4 |
-| keep-out, pin edges and layers, macro orientation | specification | pass, `make check-floorplan` | run 4 |
-| placed cells | about 50,000 (ceiling 100,000) | 67,466 | run 4 |
-| static IR drop, SRAMs at 2.5 mW | 3% per rail | not yet measured | |
-| scan | 16 balanced chains | flops swapped to scan flops; chains not stitched yet | run 4 |
-| mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 80% (16 of 20) | `signoff run --only mutants` |
-| coverage | 90% lines and branches | 99.7% lines, 99.5% branches | `signoff run --only coverage` |
+| Target | Limit | Measured in run 8 |
+|---|---|---|
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps | 0.8889 ns, slack >= 0 | **-27.7 ps** on 29 endpoints (TNS -297 ps); TT +112.3 ps, FF +158.9 ps |
+| cfg_clk (core_clk / 2) setup, 50 ps | 1.7778 ns | met, inside the SS figure above |
+| hold at SS and FF, 8 ps | slack >= 0 | SS +14.2 ps, TT +6.7 ps, **FF -1.7 ps** on one scan path |
+| scan shift at 200 MHz | slack >= 0 | setup +2,048.8 ps at SS, hold as in func mode |
+| slew, capacitance, fanout | Liberty and constraints | **2 pins** over the 320 ps slew limit at SS (339 and 322 ps) |
+| clock trees | signoff's clocks check; cfg_clk within 25 ps of core_clk | pass; insertion 335 ps (core_clk) and 353 ps (cfg_clk) at SS, skew 66.9 ps, port-register skew 17.1 ps, clock-pin slew 30.4 ps at TT; cfg_clk 16.4 to 21.6 ps after core_clk, SRAMs 55 to 63 ps after the registers (`scripts/clock_report.tcl`) |
+| router and DRC | none | 0 router violations, DRC 0 (38,161 markers in the 15 rules that stock blocks break too, on 93 of 462 windows) |
+| LVS | pass | pass (no ASAP7 device deck, so the GDS metal was traced to the cell pins) |
+| static IR drop, SRAMs at 2.5 mW | 3% per rail | 0.65% (4.6 mV), from the M7 pins |
+| power on the workload | | 87.0 mW (SRAMs 45.3 mW, clock 12.7 mW, leakage 1.1 mW at TT) |
+| slice cycles at four lanes | 11,000 | 9,681 for every test slice, equal to the model |
+| SLVT share | 25% of cells | 7.98% (5,868 of 73,540 cells), `scripts/slvt_share.tcl` |
+| starting utilization | 46% | 45.6% at floorplan, 49.3% final |
+| outline aspect | 1.0 to 1.2 | 1.05, die 207.954 x 218.160 um (45,367.2 um2) |
+| keep-out, pin edges and layers, macros, scan flops, routing layers | specification | pass on the final layout, `make check-floorplan` |
+| placed cells | about 50,000 (ceiling 100,000) | 73,540 (65,336 synthesized) |
+| scan | 16 balanced chains | 16 chains of 612 and 613 flops, 1 lockup latch; the shift simulation passes every chain of the final netlist |
+| mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 80% (16 of 20) |
+| coverage | 90% lines and branches | 99.7% lines, 99.5% branches |
+
+The whole sign-off of run 8 ended in SIGNOFF FAIL. Setup at SS, hold at FF and the two slew pins are real misses and stand in `signoff/pending`. Every other failing check failed only because its row in `signoff/pending` was older than the layout and nothing failed under it any more, and those rows are removed. A second run of `signoff run signoff/sce.toml` on the same build with the new pending list gave SECOND_VERDICT.
 
 ## Open items
 
-The block is placed, stitched and globally routed, but detailed routing, finishing and GDS have not completed, so the whole sign-off has not run. After the clock trees and global routing (run 6, `runs/first_back_end.rst`) setup at SS is at -8.6 ps (TNS -9.2 ps), hold over SS and FF at +9.5 ps, and global routing has no overflow. Every miss stands in `signoff/pending`. The scan shift simulation (`tests/scan/run.sh`) flushed every chain of the stitched and of the clock-tree netlists of run 6 (17 passed, 0 failed, and it fails on a chain with one scan input tied low); it has not run on a final netlist. The clock skew and insertion-delay script is not landed yet. The SRAM has no layout in the platform, so it will be an empty cell in the GDS. The lane count stays at four although two lanes would come nearer the 50,000-cell estimate, since two lanes miss the locked 11,000-cycle goal (see `runs/first_synthesis.rst`).
+- Setup at SS misses by 27.7 ps. The worst paths run from `u_sequencer.extension_mode` through the crossbar's difference and select logic to lane 0's multiplicand register, and the launch register's clock arrives 66 ps after the capture register's. The routed block was at -12.3 ps, and the ECO's re-route added about 15 ps along the path. A better tree (less skew between the sequencer and lane 0) or a copy of `extension_mode` beside the crossbar would close it.
+- Hold at FF misses by 1.7 ps on one scan path, and two pins are over the slew limit, both left after the ECO.
+- The SRAMs are clocked 55 to 63 ps after the mean of their registers, since each SRAM's own clock buffer stands beside a leaf buffer and drives a long wire to the SRAM's clock pin. It costs hold buffers on every SRAM input (4,073 at the tree stage).
+- The ECO stage re-routes the whole block and took 39 minutes and 28.8 GB. It fixed the routed block's hold (-10.0 to -1.7 ps) and slew (11 to 2 pins) but worsened setup.
+- Seven mutants survive (three of the 30, four of the 20 in control logic), listed in the mutants check's notes. The survivors still need better tests.
+- The SRAM has no layout in the platform, so it is an empty cell in the GDS.
+- The lane count stays at four although two lanes would come nearer the 50,000-cell estimate, since two lanes miss the 11,000-cycle limit (see `runs/first_synthesis.rst`).
+
+## RTL freeze
+
+The RTL is frozen as it stands in commit 82046d9, with the outline of the table above: die 207.954 x 218.160 um (45,367.2 um2), core 205.794 x 216.000 um (44,451.5 um2). The whole sign-off of run 8 called for no RTL change. From here on an RTL change needs a reason from a report, a review or a failing test, and it is made as an ECO.
 
 ## Building and testing
 
@@ -52,4 +70,6 @@ make ci
 
 It runs the model's self-test, checks that the generated test slices are current, runs the arithmetic unit benches, the testbench with the RTL's assertions compiled in, the four-state reset check, `signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on that database in both modes, and the floorplan check on it. It ends with a line of passed and failed checks.
 
-Other targets: `make flow` (through detailed placement, `build/sce/placed.odb`), `make stitch`, `make cts`, `make groute`, `make route`, `make eco`, `make final` (the back-end stages, in development), `make signoff` (the whole sign-off on the final layout), `make synth`, `make check-floorplan`, `make signoff-early`, `make model`, `make cases`, `make picture`. `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
+Other targets: `make flow` (through detailed placement, `build/sce/placed.odb`), `make stitch`, `make cts`, `make groute`, `make route`, `make eco`, `make final` (the back-end stages, each saving a database and rerun only when the content of its inputs changes), `make signoff` (the block from a clean checkout to GDS, then the whole sign-off and our own scripts on the final layout), `make handoff` (GDS, LEF, netlist, SPEF, SDC and timing models at SS and FF in `build/sce/handoff`, see the integration notes), `make synth`, `make check-floorplan`, `make signoff-early`, `make model`, `make cases`, `make picture`. `build/` may be a link to a cache folder; every result is rebuilt from the committed files. A whole rebuild to GDS took about two and a half hours on eight threads in run 8, and the sign-off and our scripts about another hour. Detailed routing and the ECO each need up to 29 GB of memory.
+
+Our own scripts in `make signoff` are the scan shift simulation on the final netlist (`tests/scan/run.sh`), the four-state reset simulation (`tests/xcheck/run.sh`), the assertion runs and the slice cycle count against the model, the floorplan check on the final layout (utilization, keep-out cells, shapes and wires, pin edges and layers, SRAM placement, scan flops, routing layers), the SLVT share (`scripts/slvt_share.tcl`) and the clock insertion and skew report (`scripts/clock_report.tcl`, one session for each mode and corner).
