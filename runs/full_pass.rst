@@ -80,7 +80,12 @@ The whole sign-off (``signoff run signoff/sce.toml -j 8 --record``) took about 3
     figures: bench_slice_cycles=9681 synth_cells=65336 die_area_um2=45367 core_area_um2=44452 cell_area_um2=10506 wire_length_um=6.6947e+05 power_mw=87.035 period_ns=0.8889 setup_slack_ns=-0.027731 hold_slack_ns=-0.001661 timed_endpoints=41800 exceptions=12 excepted_endpoints=8 max_delays_ns=5.8889
     SIGNOFF FAIL sce (not signed off): 9 passed; failed: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, clocks, record; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults
 
-Every failed check but two failed only on a pending row under which nothing failed any more, and the rows are removed. The real misses are the open ones::
+Every failed check but two failed only on a pending row under which nothing failed any more, and the rows are removed. A second run on the same build with the new pending list (``--out build/signoff/second``) ended::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN sce (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The real misses are the open ones::
 
     fail setup/func/SS: -0.027731 ns (at least 0), u_sequencer.extension_mode[0]$_DFF_P_/QN to g_lane[0].u_lane.multiplicand[29]$_DFF_P_/D; 29 of 20717 endpoints miss, by 0.297 ns in all
     fail hold/func/FF: -0.001661 ns (at least 0), g_bank[7].u_bank.read_data[123]$_DFF_P_/QN to u_sequencer.bank_bus[7]$_DFF_P_/SI; 1 of 20715 endpoints miss, by 0.001661 ns in all

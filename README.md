@@ -42,7 +42,7 @@ Every figure below comes from run 8, the whole sign-off (`make signoff`) of the 
 | mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 80% (16 of 20) |
 | coverage | 90% lines and branches | 99.7% lines, 99.5% branches |
 
-The whole sign-off of run 8 ended in SIGNOFF FAIL. Setup at SS, hold at FF and the two slew pins are real misses and stand in `signoff/pending`. Every other failing check failed only because its row in `signoff/pending` was older than the layout and nothing failed under it any more, and those rows are removed. A second run of `signoff run signoff/sce.toml` on the same build with the new pending list gave SECOND_VERDICT.
+The whole sign-off of run 8 ended in SIGNOFF FAIL. Setup at SS, hold at FF and the two slew pins are real misses and stand in `signoff/pending`. Every other failing check failed only because its row in `signoff/pending` was older than the layout and nothing failed under it any more, and those rows are removed. A second run of `signoff run signoff/sce.toml` on the same build with the new pending list ended in SIGNOFF OPEN: 26 checks passed, slack and electrical are open, and antenna is not applicable since the kit has no antenna rules.
 
 ## Open items
 
