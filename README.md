@@ -46,7 +46,7 @@ The whole sign-off of run 8 ended in SIGNOFF FAIL. Setup at SS, hold at FF and t
 
 ## Open items
 
-- Setup at SS misses by 27.7 ps. The worst paths run from `u_sequencer.extension_mode` through the crossbar's difference and select logic to lane 0's multiplicand register, and the launch register's clock arrives 66 ps after the capture register's. The routed block was at -12.3 ps, and the ECO's re-route added about 15 ps along the path. A better tree (less skew between the sequencer and lane 0) or a copy of `extension_mode` beside the crossbar would close it.
+- Setup at SS misses by 27.7 ps. The worst paths run from `u_sequencer.extension_mode` through the crossbar's difference and select logic to lane 0's multiplicand register, and the launch register's clock arrives 66 ps after the capture register's. The routed block was at -12.3 ps, and the ECO's re-route added about 15 ps along the path. A tree with less skew between the sequencer and lane 0, and an ECO that keeps the routing, should close it without an RTL change.
 - Hold at FF misses by 1.7 ps on one scan path, and two pins are over the slew limit, both left after the ECO.
 - The SRAMs are clocked 55 to 63 ps after the mean of their registers, since each SRAM's own clock buffer stands beside a leaf buffer and drives a long wire to the SRAM's clock pin. It costs hold buffers on every SRAM input (4,073 at the tree stage).
 - The ECO stage re-routes the whole block and took 39 minutes and 28.8 GB. It fixed the routed block's hold (-10.0 to -1.7 ps) and slew (11 to 2 pins) but worsened setup.
