@@ -106,7 +106,7 @@ signoff: $(BUILD)/final.odb
 	scripts/signoff.sh
 
 # Checks
-.PHONY: ci model cases test-arithmetic test-assertions test-xcheck signoff-function signoff-early picture
+.PHONY: ci model cases test-arithmetic test-assertions test-xcheck test-equiv signoff-function signoff-early picture
 
 ci:
 	tests/ci.sh
@@ -123,6 +123,10 @@ test-arithmetic:
 
 test-assertions:
 	tests/assert/run.sh
+
+# The crossbar's fold difference changed after the freeze, and this proves it equal to the frozen one.
+test-equiv:
+	tests/equiv/run.sh
 
 test-xcheck:
 	tests/xcheck/run.sh

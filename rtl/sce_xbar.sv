@@ -78,12 +78,27 @@ module sce_xbar (
   end
 
   // Fold operands
+  // We form m - l + p beside m - l, and the sign of m - l only picks one. Its three terms go through
+  // one carry-save row first, so that it takes a single carry chain. Adding p after m - l put two
+  // chains in series, and that path missed the core_clk period at SS after routing.
+  localparam logic [31:0] WRAP = PRIME + 32'd1;
+
   logic [31:0] minuend;
   logic [32:0] direct;
+  logic [31:0] complement;
+  logic [31:0] save_sum;
+  logic [31:0] save_carry;
+  logic [31:0] wrapped;
 
   assign minuend = extension_mode[0] ? high_word[0] : low_word[1];
   assign direct = {1'b0, minuend} - {1'b0, low_word[0]};
-  assign difference = direct[32] ? direct[31:0] + PRIME : direct[31:0];
+
+  assign complement = ~low_word[0];
+  assign save_sum = minuend ^ complement ^ WRAP;
+  assign save_carry = (minuend & complement) | (WRAP & (minuend | complement));
+  assign wrapped = save_sum + {save_carry[30:0], 1'b0};
+
+  assign difference = direct[32] ? wrapped : direct[31:0];
 
   // Preloads
   // The lanes take f0 in the second cycle after a fold's first operand edge. By then an extension
