@@ -17,12 +17,16 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
-set hold_margin 5
+
+# The re-route moved hold by up to 7 ps and slew by 20 ps in the first full run, so repair
+# aims that far inside the limits.
+set hold_margin 10
+set slew_margin 10
 
 # Parasitics
 # Extraction drops the router's patches from the database in memory, and a detailed route after it
 # then saw a million violations, so the routed stage extracts after writing its database and the
-# ECO reads that SPEF. The ECO's own extraction comes after eco.odb is written.
+# ECO reads that SPEF. The ECO's own extraction comes after eco_route.odb is written.
 proc read_parasitics {spef} {
   read_spef -corner slow $spef
   read_spef -corner fast $spef
@@ -46,7 +50,8 @@ report_wns
 report_worst_slack -min
 if {![violations]} {
   puts "ECO: nothing to fix"
-  write_db $build_dir/eco.odb
+  write_db $build_dir/eco_route.odb
+  file copy -force $build_dir/routed.spef $build_dir/eco.spef
   exit
 }
 
@@ -67,8 +72,8 @@ foreach inst [$block getInsts] { dict set cells_before [$inst getName] [placemen
 
 # Repair
 global_route -start_incremental
-repair_design
-repair_timing -setup
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells move.
@@ -108,7 +113,7 @@ global_route -end_incremental
 set_thread_count 6
 detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
 check_antennas
-write_db $build_dir/eco.odb
+write_db $build_dir/eco_route.odb
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
