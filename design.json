@@ -39,7 +39,8 @@
       "+test=core_reset +seed=5",
       "+test=cfg_reset +seed=6",
       "+test=reset_sweep +seed=7",
-      "+test=axil +seed=8"
+      "+test=axil +seed=8",
+      "+test=last_beat +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

@@ -370,6 +370,9 @@ module sce_bank_seq (
   end
 
   // Lane enables
+  // The gate stays open for twelve edges after the last operand edge. linger is loaded only at
+  // that edge, so lane_valid holds the gate open for the edge right after it. Without it a beat
+  // after a long stall lost that edge, and round 1 read the sums one product short.
   logic [3:0] linger;
 
   always_ff @(posedge clock) begin
@@ -382,7 +385,7 @@ module sce_bank_seq (
       end else if (linger != 4'd0) begin
         linger <= linger - 4'd1;
       end
-      lane_enable <= {4{stream_taken || challenge_taken || run || linger != 4'd0}};
+      lane_enable <= {4{stream_taken || challenge_taken || run || lane_valid[0] || linger != 4'd0}};
     end
   end
 

@@ -12,6 +12,7 @@ module sce_tb;
   localparam int PROGRESS_LIMIT = 20000;
   localparam int TAGS = 1024;
   localparam int RECORDS = 64;
+  localparam int LAST_BEAT_STALL = 16;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CONFIG = 12'h004;
@@ -1425,6 +1426,48 @@ module sce_tb;
     report_slice(done);
   endtask
 
+  // stalls before beat 255
+  // Round 1's sums go to the reducer a fixed number of cycles after beat 255, so a stall of any
+  // length just before that beat must still give exact results. The lengths run past the twelve
+  // idle cycles after which the lanes' clock gate closes, and the gate must open again in time for
+  // every edge of beat 255's products.
+  task automatic run_last_beat();
+    int stalls [$];
+    int pick;
+    int stall;
+    int previous_edge;
+    int cases [7];
+    cases = '{7, 0, 5, 6, 1, 3, 4};
+    watchdog_edges = 2 * SLICE_LIMIT + 8000;
+    for (int index = 0; index <= LAST_BEAT_STALL + 1; index++) slice_order.push_back(cases[index % 7]);
+    challenge_mode = 1;
+    result_ready_percent = 80;
+    background_reads = 1'b1;
+    release_resets();
+    for (int length = 0; length <= LAST_BEAT_STALL; length++) stalls.push_back(length);
+
+    // One slice per length, abandoned after round 1
+    while (stalls.size() > 0) begin
+      pick = random_below(stalls.size());
+      stall = stalls[pick];
+      stalls.delete(pick);
+      while (beats_taken < BEATS - 1) step();
+      previous_edge = edge_num;
+      stream_paused = 1'b1;
+      steps(stall);
+      stream_paused = 1'b0;
+      while (beats_taken < BEATS) step();
+      if (last_beat_edge != previous_edge + stall + 1) begin
+        fail($sformatf("beat 255 taken at edge %0d, planned %0d", last_beat_edge, previous_edge + stall + 1));
+      end
+      while (results_taken < 2) step();
+      core_reset_at(4, $sformatf("after a stall of %0d cycles before beat 255", stall));
+    end
+
+    wait_slices(1);
+    report_slice(0);
+  endtask
+
   // cfg reset in mid-traffic
   task automatic cfg_reset_at(int cycles, string where);
     int windows;
@@ -1708,6 +1751,7 @@ module sce_tb;
         "cfg_reset": run_cfg_reset();
         "reset_sweep": run_reset_sweep();
         "axil": run_axil();
+        "last_beat": run_last_beat();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
