@@ -30,7 +30,8 @@ proc faster_master {inst} {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return "" }
   }
-  return [lindex [get_lib_cells -quiet ${cell}_ASAP7_75t_SL] 0]
+  set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+  return [expr {$master eq "NULL" ? "" : $master}]
 }
 
 proc hold_slack {inst} {
@@ -45,7 +46,7 @@ proc hold_slack {inst} {
 proc swap {inst} {
   set master [faster_master $inst]
   if {$master eq "" || [hold_slack $inst] < $::hold_floor} { return 0 }
-  replace_cell [get_cells [$inst getName]] $master
+  $inst swapMaster $master
   return 1
 }
 
@@ -67,6 +68,10 @@ for {set round 0} {$round < 10} {incr round} {
   set changed 0
   foreach inst [dict values $cells] { incr changed [swap $inst] }
   incr swapped $changed
+
+  # After a swap, the incremental update left the worst slack at -460 ps where a full update
+  # gave -27.6 ps, so every round ends with a full one.
+  sta::find_timing -full_update
   puts "Swap round $round: $changed cells to SLVT, worst setup slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
   if {!$changed} break
 }
@@ -84,6 +89,7 @@ foreach line [split $slews "\n"] {
   }
 }
 foreach inst [dict values $drivers] { incr swapped [swap $inst] }
+sta::find_timing -full_update
 puts "ECO swaps: $swapped cells to SLVT"
 
 report_wns
