@@ -359,9 +359,25 @@ The reference model computes every result of a slice bit-exactly from the stream
 RTL freeze
 ----------
 
-The RTL is frozen as it stands in commit 82046d9, the last commit that changed ``rtl/``. The whole sign-off run of the block (run 8 in the run records) called for no RTL change, and its misses are timing and layout work. From here on an RTL change needs a reason from a report, a review or a failing test, and it is made as an ECO.
+The RTL is frozen as it stands in commit 80161e2, the last commit that changed ``rtl/``. It was first frozen in 82046d9, and two changes followed, each asked for by a report or a failing test.
 
-The outline is frozen with it.
+=======  ===================  ==============================================  ==============================================
+Commit   File                 Reason                                          Change
+=======  ===================  ==============================================  ==============================================
+e859a20  ``sce_xbar.sv``      Setup at SS in run 8's sign-off missed by       m - l + p is formed beside m - l through one
+                              27.7 ps, and every failing endpoint lay on the  carry-save row, and the sign of m - l picks
+                              fold difference, whose cells were all SLVT.     one. ``make test-equiv`` proves the crossbar
+                                                                              equal to the one frozen in 82046d9.
+80161e2  ``sce_bank_seq.sv``  The bench run ``last_beat`` failed. A stream    ``lane_valid`` holds the lanes' clock gate
+                              stall of 12 or more idle cycles before beat     open for the edge after an operand edge.
+                              255 gave a wrong s(0) in round 1, since the
+                              lanes' clock gate dropped the edge after beat
+                              255's operand edge.
+=======  ===================  ==============================================  ==============================================
+
+Both changes were taken through the whole flow again from synthesis in run 9. From here on an RTL change needs a reason from a report, a review or a failing test.
+
+The outline is frozen with the RTL and did not change.
 
 =====  ===================  =============
 Area   Width x height (um)  Area (um2)
