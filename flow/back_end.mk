@@ -30,7 +30,7 @@ $(BUILD)/global_route.stamp: flow/global_route.tcl flow/fences.tcl flow/settings
 $(BUILD)/routed.stamp: flow/detail_route.tcl flow/settings.tcl $(BUILD)/global_route.odb FORCE
 	$(call stamp)
 
-$(BUILD)/eco.stamp: flow/eco.tcl flow/eco_swap.tcl flow/fences.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
+$(BUILD)/eco.stamp: flow/eco.tcl flow/eco_swap.tcl flow/swaps.tcl flow/fences.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
   $(BUILD)/routed.odb FORCE
 	$(call stamp)
 
@@ -61,7 +61,7 @@ $(BUILD)/routed.odb: $(BUILD)/routed.stamp
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	BUILD_DIR=$(BUILD) $(ROUTER_ALLOCATOR) $(TIMED) -o $(LOGS)/eco.time $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 \
 	  || { tail -20 $(LOGS)/eco.log; exit 1; }
-	grep -E "^ECO|^(tns|wns|worst slack)" $(LOGS)/eco.log
+	grep -E "^ECO|^Swap|^(tns|wns|worst slack)" $(LOGS)/eco.log
 	BUILD_DIR=$(BUILD) $(TIMED) -o $(LOGS)/eco_swap.time $(OPENROAD) flow/eco_swap.tcl > $(LOGS)/eco_swap.log 2>&1 \
 	  || { tail -20 $(LOGS)/eco_swap.log; exit 1; }
 	grep -E "^ECO|^Swap|^(tns|wns|worst slack)" $(LOGS)/eco_swap.log

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/fences.tcl
+source flow/swaps.tcl
 if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 
 set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
@@ -48,8 +49,14 @@ read_parasitics $build_dir/routed.spef
 report_tns
 report_wns
 report_worst_slack -min
+
+# Threshold swaps first
+# The re-route below also re-routed nets that the ECO never touched, and cost run 8 15 ps of
+# setup along its worst path, so we first try what needs no new wire.
+if {[violations]} { swap_rounds }
+
 if {![violations]} {
-  puts "ECO: nothing to fix"
+  puts "ECO: nothing to route"
   write_db $build_dir/eco_route.odb
   file copy -force $build_dir/routed.spef $build_dir/eco.spef
   exit

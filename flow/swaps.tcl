@@ -1,0 +1,90 @@
+# Threshold swaps on a routed layout
+
+# The three threshold flavours of a cell share one footprint and one set of pin shapes, so a swap
+# needs no new wire and the routed parasitics stay valid. Registers, latches, clock gates and
+# clock cells never change, since the port constraints take register clock pins as reference
+# pins and the clock trees are balanced as built.
+set flavour_order {SL L R}
+set swap_setup_margin 5
+set swap_hold_margin 2
+set hold_floor 10
+set setup_floor 30
+
+proc flavour_master {inst step} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $name -> cell flavour]} { return "" }
+  if {[[$inst getMaster] isSequential] || [string match ICG* $cell]} { return "" }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return "" }
+  }
+  set index [expr {[lsearch $::flavour_order $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::flavour_order]} { return "" }
+  set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_[lindex $::flavour_order $index]]
+  return [expr {$master eq "NULL" ? "" : $master}]
+}
+
+proc output_slack {inst delay} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_$delay]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Faster where hold allows, slower where setup allows
+proc swap_cell {inst step} {
+  set master [flavour_master $inst $step]
+  if {$master eq ""} { return 0 }
+  if {$step < 0 && [output_slack $inst min] < $::hold_floor} { return 0 }
+  if {$step > 0 && [output_slack $inst max] < $::setup_floor} { return 0 }
+  $inst swapMaster $master
+  return 1
+}
+
+proc path_cells {delay margin} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 500 -endpoint_path_count 1] {
+    foreach pin [[$path path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL"} { dict set cells [[$iterm getInst] getName] [$iterm getInst] }
+    }
+  }
+  return [dict values $cells]
+}
+
+proc slew_drivers {} {
+  sta::with_output_to_variable slews { report_check_types -max_slew -violators }
+  set drivers {}
+  foreach line [split $slews "\n"] {
+    if {![regexp {^\s*(\S+/\S+)\s} $line -> name]} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set iterm [sta::sta_to_db_pin $driver]
+      if {$iterm ne "NULL"} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
+    }
+  }
+  return [dict values $drivers]
+}
+
+# Paths are gone once a cell changes, so each round collects its cells before it swaps any.
+# After a swap, the incremental update left the worst slack at -460 ps where a full update gave
+# -27.6 ps, so every round ends with a full one.
+proc swap_rounds {} {
+  set total 0
+  for {set round 0} {$round < 10} {incr round} {
+    set faster 0
+    set slower 0
+    foreach inst [concat [path_cells max $::swap_setup_margin] [slew_drivers]] { incr faster [swap_cell $inst -1] }
+    foreach inst [path_cells min $::swap_hold_margin] { incr slower [swap_cell $inst 1] }
+    sta::find_timing -full_update
+    puts [format "Swap round %d: %d cells faster, %d slower, setup %.1f ps, hold %.1f ps" $round $faster $slower \
+      [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    incr total [expr {$faster + $slower}]
+    if {!$faster && !$slower} break
+  }
+  puts "ECO swaps: $total"
+  return $total
+}
