@@ -50,10 +50,10 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# Threshold swaps first
+# Threshold swaps and leaf clock skew first
 # The re-route below also re-routed nets that the ECO never touched, and cost run 8 15 ps of
 # setup along its worst path, so we first try what needs no new wire.
-if {[violations]} { swap_rounds }
+if {[violations]} { route_free_repair }
 
 if {![violations]} {
   puts "ECO: nothing to route"

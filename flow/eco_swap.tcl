@@ -1,4 +1,4 @@
-# Threshold swaps on the re-routed ECO layout
+# Threshold swaps and leaf clock skew on the re-routed ECO layout
 
 source flow/settings.tcl
 source flow/swaps.tcl
@@ -19,7 +19,7 @@ report_wns
 report_tns
 report_worst_slack -min
 
-swap_rounds
+route_free_repair
 
 report_wns
 report_tns

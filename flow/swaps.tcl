@@ -88,3 +88,87 @@ proc swap_rounds {} {
   puts "ECO swaps: $total"
   return $total
 }
+
+# Useful skew
+# A leaf clock buffer's flavour moves every register on its net by a few picoseconds without a new
+# wire. Where a register still misses setup, we make its capture leaf slower or its launch leaf
+# faster, and the other way round for hold, if no register on that leaf loses the margin that the
+# move takes from it.
+set skew_setup_floor 20
+set skew_hold_floor 12
+
+proc leaf_buffer {register} {
+  set clock [$register findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return "" }
+  set driver [[$clock getNet] getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set buffer [$driver getInst]
+  if {![regexp {^BUFx\d+f?_ASAP7_75t_(SL|L|R)$} [[$buffer getMaster] getName]]} { return "" }
+  return $buffer
+}
+
+proc pin_slack {inst direction delay} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == $direction"] {
+    if {[get_property $pin is_clock]} continue
+    set slack [get_property $pin slack_$delay]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# A later clock takes setup from the leaf's launches and hold from its captures, an earlier one the
+# reverse.
+proc leaf_allows {buffer step} {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {$sink eq $buffer} continue
+    if {$step > 0} {
+      if {[pin_slack $sink output max] < $::skew_setup_floor || [pin_slack $sink input min] < $::skew_hold_floor} { return 0 }
+    } else {
+      if {[pin_slack $sink input max] < $::skew_setup_floor || [pin_slack $sink output min] < $::skew_hold_floor} { return 0 }
+    }
+  }
+  return 1
+}
+
+proc leaf_swap {buffer step} {
+  regexp {^(.*)_ASAP7_75t_(SL|L|R)$} [[$buffer getMaster] getName] -> cell flavour
+  set index [expr {[lsearch $::flavour_order $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::flavour_order]} { return 0 }
+  set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_[lindex $::flavour_order $index]]
+  if {$master eq "NULL" || ![leaf_allows $buffer $step]} { return 0 }
+  $buffer swapMaster $master
+  return 1
+}
+
+proc skew_rounds {} {
+  set total 0
+  for {set round 0} {$round < 3} {incr round} {
+    set moves {}
+    foreach {delay later} {max 1 min -1} {
+      foreach path [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+        foreach {pin step} [list [get_property $path endpoint] $later [get_property $path startpoint] [expr {-$later}]] {
+          set iterm [sta::sta_to_db_pin $pin]
+          if {$iterm eq "NULL"} continue
+          set buffer [leaf_buffer [$iterm getInst]]
+          if {$buffer ne "" && ![dict exists $moves [$buffer getName]]} { dict set moves [$buffer getName] [list $buffer $step] }
+        }
+      }
+    }
+    set changed 0
+    dict for {name move} $moves { incr changed [leaf_swap {*}$move] }
+    sta::find_timing -full_update
+    puts [format "Skew round %d: %d leaf buffers, setup %.1f ps, hold %.1f ps" $round $changed \
+      [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    incr total $changed
+    if {!$changed} break
+  }
+  return $total
+}
+
+proc route_free_repair {} {
+  swap_rounds
+  skew_rounds
+  swap_rounds
+}
