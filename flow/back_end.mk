@@ -59,12 +59,17 @@ $(BUILD)/routed.odb: $(BUILD)/routed.stamp
 	grep -E "Number of violations|^Total wire length" $(LOGS)/detail_route.log | tail -2
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	BUILD_DIR=$(BUILD) SWAP_INPUT=routed.odb SWAP_PARASITICS=routed.spef SWAP_OUTPUT=eco_swapped.odb \
+	  $(TIMED) -o $(LOGS)/eco_swap_first.time $(OPENROAD) flow/eco_swap.tcl > $(LOGS)/eco_swap_first.log 2>&1 \
+	  || { tail -20 $(LOGS)/eco_swap_first.log; exit 1; }
+	grep -E "^ECO|^Swap|^Skew|^(tns|wns|worst slack)" $(LOGS)/eco_swap_first.log
 	BUILD_DIR=$(BUILD) $(ROUTER_ALLOCATOR) $(TIMED) -o $(LOGS)/eco.time $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 \
 	  || { tail -20 $(LOGS)/eco.log; exit 1; }
-	grep -E "^ECO|^Swap|^(tns|wns|worst slack)" $(LOGS)/eco.log
-	BUILD_DIR=$(BUILD) $(TIMED) -o $(LOGS)/eco_swap.time $(OPENROAD) flow/eco_swap.tcl > $(LOGS)/eco_swap.log 2>&1 \
+	grep -E "^ECO|^(tns|wns|worst slack)" $(LOGS)/eco.log
+	BUILD_DIR=$(BUILD) SWAP_INPUT=eco_route.odb SWAP_PARASITICS=eco.spef SWAP_OUTPUT=eco.odb \
+	  $(TIMED) -o $(LOGS)/eco_swap.time $(OPENROAD) flow/eco_swap.tcl > $(LOGS)/eco_swap.log 2>&1 \
 	  || { tail -20 $(LOGS)/eco_swap.log; exit 1; }
-	grep -E "^ECO|^Swap|^(tns|wns|worst slack)" $(LOGS)/eco_swap.log
+	grep -E "^ECO|^Swap|^Skew|^(tns|wns|worst slack)" $(LOGS)/eco_swap.log
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	BUILD_DIR=$(BUILD) $(TIMED) -o $(LOGS)/finish.time $(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 \

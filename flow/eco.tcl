@@ -2,7 +2,6 @@
 
 source flow/settings.tcl
 source flow/fences.tcl
-source flow/swaps.tcl
 if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 
 set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
@@ -10,7 +9,9 @@ define_corners slow fast
 source $platform_dir/liberty_suppressions.tcl
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_db $build_dir/routed.odb
+# The first swap session has tried what needs no new wire. The re-route below also re-routes
+# nets that the ECO never touched, which cost run 8 15 ps of setup along its worst path.
+read_db $build_dir/eco_swapped.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 source $platform_dir/setRC.tcl
@@ -49,11 +50,6 @@ read_parasitics $build_dir/routed.spef
 report_tns
 report_wns
 report_worst_slack -min
-
-# Threshold swaps and leaf clock skew first
-# The re-route below also re-routed nets that the ECO never touched, and cost run 8 15 ps of
-# setup along its worst path, so we first try what needs no new wire.
-if {[violations]} { route_free_repair }
 
 if {![violations]} {
   puts "ECO: nothing to route"

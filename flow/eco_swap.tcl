@@ -1,4 +1,4 @@
-# Threshold swaps and leaf clock skew on the re-routed ECO layout
+# Threshold swaps and leaf clock skew on a routed layout, before and after the ECO's re-route
 
 source flow/settings.tcl
 source flow/swaps.tcl
@@ -9,11 +9,15 @@ define_corners slow fast
 source $platform_dir/liberty_suppressions.tcl
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_db $build_dir/eco_route.odb
+set input [file join $build_dir $::env(SWAP_INPUT)]
+set parasitics [file join $build_dir $::env(SWAP_PARASITICS)]
+set output [file join $build_dir $::env(SWAP_OUTPUT)]
+
+read_db $input
 set ::clock_tree_built 1
 read_sdc $flow_sdc
-read_spef -corner slow $build_dir/eco.spef
-read_spef -corner fast $build_dir/eco.spef
+read_spef -corner slow $parasitics
+read_spef -corner fast $parasitics
 
 report_wns
 report_tns
@@ -26,4 +30,4 @@ report_tns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-write_db $build_dir/eco.odb
+write_db $output

@@ -34,13 +34,23 @@ proc output_slack {inst delay} {
 }
 
 # Faster where hold allows, slower where setup allows
-proc swap_cell {inst step} {
+proc swap_choice {inst step} {
   set master [flavour_master $inst $step]
-  if {$master eq ""} { return 0 }
-  if {$step < 0 && [output_slack $inst min] < $::hold_floor} { return 0 }
-  if {$step > 0 && [output_slack $inst max] < $::setup_floor} { return 0 }
-  $inst swapMaster $master
-  return 1
+  if {$master eq ""} { return "" }
+  if {$step < 0 && [output_slack $inst min] < $::hold_floor} { return "" }
+  if {$step > 0 && [output_slack $inst max] < $::setup_floor} { return "" }
+  return $master
+}
+
+# OpenSTA crashed (signal 11 in findArrivalsSeed) when asked for a slack after a swap and before a
+# full update, so a round decides every swap on one timing and only then makes them.
+proc apply_swaps {plan} {
+  dict for {name choice} $plan {
+    lassign $choice inst master
+    $inst swapMaster $master
+  }
+  sta::find_timing -full_update
+  return [dict size $plan]
 }
 
 proc path_cells {delay margin} {
@@ -75,15 +85,22 @@ proc slew_drivers {} {
 proc swap_rounds {} {
   set total 0
   for {set round 0} {$round < 10} {incr round} {
-    set faster 0
-    set slower 0
-    foreach inst [concat [path_cells max $::swap_setup_margin] [slew_drivers]] { incr faster [swap_cell $inst -1] }
-    foreach inst [path_cells min $::swap_hold_margin] { incr slower [swap_cell $inst 1] }
-    sta::find_timing -full_update
-    puts [format "Swap round %d: %d cells faster, %d slower, setup %.1f ps, hold %.1f ps" $round $faster $slower \
-      [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-    incr total [expr {$faster + $slower}]
-    if {!$faster && !$slower} break
+    set faster {}
+    foreach inst [concat [path_cells max $::swap_setup_margin] [slew_drivers]] {
+      set master [swap_choice $inst -1]
+      if {$master ne ""} { dict set faster [$inst getName] [list $inst $master] }
+    }
+    set slower {}
+    foreach inst [path_cells min $::swap_hold_margin] {
+      if {[dict exists $faster [$inst getName]]} continue
+      set master [swap_choice $inst 1]
+      if {$master ne ""} { dict set slower [$inst getName] [list $inst $master] }
+    }
+    set changed [apply_swaps [dict merge $faster $slower]]
+    puts [format "Swap round %d: %d cells faster, %d slower, setup %.1f ps, hold %.1f ps" $round \
+      [dict size $faster] [dict size $slower] [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    incr total $changed
+    if {!$changed} break
   }
   puts "ECO swaps: $total"
   return $total
@@ -132,14 +149,13 @@ proc leaf_allows {buffer step} {
   return 1
 }
 
-proc leaf_swap {buffer step} {
+proc leaf_choice {buffer step} {
   regexp {^(.*)_ASAP7_75t_(SL|L|R)$} [[$buffer getMaster] getName] -> cell flavour
   set index [expr {[lsearch $::flavour_order $flavour] + $step}]
-  if {$index < 0 || $index >= [llength $::flavour_order]} { return 0 }
+  if {$index < 0 || $index >= [llength $::flavour_order]} { return "" }
   set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_[lindex $::flavour_order $index]]
-  if {$master eq "NULL" || ![leaf_allows $buffer $step]} { return 0 }
-  $buffer swapMaster $master
-  return 1
+  if {$master eq "NULL" || ![leaf_allows $buffer $step]} { return "" }
+  return $master
 }
 
 proc skew_rounds {} {
@@ -156,9 +172,13 @@ proc skew_rounds {} {
         }
       }
     }
-    set changed 0
-    dict for {name move} $moves { incr changed [leaf_swap {*}$move] }
-    sta::find_timing -full_update
+    set plan {}
+    dict for {name move} $moves {
+      lassign $move buffer step
+      set master [leaf_choice $buffer $step]
+      if {$master ne ""} { dict set plan $name [list $buffer $master] }
+    }
+    set changed [apply_swaps $plan]
     puts [format "Skew round %d: %d leaf buffers, setup %.1f ps, hold %.1f ps" $round $changed \
       [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
     incr total $changed
