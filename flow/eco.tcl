@@ -92,15 +92,41 @@ legalize
 foreach inst $held { $inst setPlacementStatus PLACED }
 
 # Wires of every net whose pins changed or moved go, and the router draws them again.
-set touched {}
+# So do the signal wires of the cells that stand beside a new or moved cell in its row. In run 9
+# the router stopped with DRT-1231 on such a neighbour's pin, whose old wire kept an access point
+# that the new cell had blocked.
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [placement $inst]} continue
+  set box [$inst getBBox]
+  dict lappend changed [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+proc beside {inst} {
+  set box [$inst getBBox]
+  if {![dict exists $::changed [$box yMin]]} { return 0 }
+  foreach span [dict get $::changed [$box yMin]] {
+    lassign $span low high
+    if {[$box xMax] >= $low - $::reach && [$box xMin] <= $high + $::reach} { return 1 }
+  }
+  return 0
+}
+set touched {}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set moved [expr {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [placement $inst]}]
+  if {!$moved && ![beside $inst]} continue
+  if {!$moved} { incr neighbours }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {!$moved && [$net getSigType] eq "CLOCK"} continue
+    dict set touched [$net getName] $net
   }
 }
+puts "ECO: $neighbours neighbours of new or moved cells"
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -114,7 +140,23 @@ puts "ECO: [dict size $touched] nets rerouted"
 
 global_route -end_incremental
 set_thread_count 6
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+
+# Should the router still find a pin without an access point, that pin's cell loses its signal
+# wires too and the router runs again.
+for {set attempt 0} {$attempt < 3} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  puts "ECO: detailed route stopped: $message"
+  if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> blocked]} { error $message }
+  set inst [$block findInst [string map {\\ ""} $blocked]]
+  if {$inst eq "NULL" || $attempt == 2} { error $message }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
 check_antennas
 write_db $build_dir/eco_route.odb
 
