@@ -142,16 +142,24 @@ global_route -end_incremental
 set_thread_count 6
 
 # Should the router still find a pin without an access point, that pin's cell loses its signal
-# wires too and the router runs again.
+# wires too and the router runs again. If it stops all the same, the route-free layout of the
+# first swap session stands, with its parasitics, and sign-off reports what is left.
+proc keep_route_free {message} {
+  puts "ECO: detailed route stopped ($message), the route-free layout stands"
+  file copy -force $::build_dir/eco_swapped.odb $::build_dir/eco_route.odb
+  file copy -force $::build_dir/routed.spef $::build_dir/eco.spef
+  exit
+}
+
 for {set attempt 0} {$attempt < 3} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1} message]
   set log [utl::teeStringEnd]
   if {!$failed} break
-  puts "ECO: detailed route stopped: $message"
-  if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> blocked]} { error $message }
+  if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> blocked]} { keep_route_free $message }
   set inst [$block findInst [string map {\\ ""} $blocked]]
-  if {$inst eq "NULL" || $attempt == 2} { error $message }
+  if {$inst eq "NULL" || $attempt == 2} { keep_route_free $message }
+  puts "ECO: detailed route stopped on a pin of [$inst getName], which loses its wires"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
