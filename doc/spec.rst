@@ -272,6 +272,8 @@ Each clock gets its own tree of BUFx12 buffers from the tree builder, with the c
 
 Paths between the two clocks are single-cycle paths, so buffers at the cfg_clk root delay it until the mean arrival of its registers matches core_clk's at SS. The port budgets count from each clock's mean arrival, and the constraints are read again once the trees are built, so that the port delays follow them.
 
+After routing, the ECO stage may change the threshold flavour of a leaf buffer. A slower leaf clocks its registers a few picoseconds later and a faster one earlier, with no change to any wire. The stage does this only for a register that still misses setup or hold, and only where every other register on the same leaf keeps 20 ps of setup and 12 ps of hold on the side that the move costs.
+
 Phase of cfg_clk
 ~~~~~~~~~~~~~~~~
 

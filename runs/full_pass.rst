@@ -1,7 +1,7 @@
 First full pass to GDS
 ======================
 
-These runs took the block through detailed routing, the ECO stage, fill and GDS, and ran the whole sign-off for the first time. Run 7 finished the development databases of run 6. Run 8 rebuilt the block from a clean checkout with ``make signoff`` and is the run whose figures stand in the README.
+These runs took the block through detailed routing, the ECO stage, fill and GDS, and ran the whole sign-off. Run 7 finished the development databases of run 6. Runs 8 and 9 rebuilt the block from a clean checkout with ``make signoff``, and run 9 is the one whose figures stand in the README.
 
 Run 7, detailed routing of run 6
 --------------------------------
@@ -115,3 +115,83 @@ FF      198 to 248 ps, skew 49.5   231 to 250 ps, skew 18.3   +54.8 ps          
 ======  =========================  =========================  ==========================  ===========
 
 In shift mode OpenSTA passes no edge through a clock gate whose enable is held high, so the report sees only the 4,629 ungated core_clk registers there. signoff's own clocks check, which times those registers, passed in both modes.
+
+Run 9, the two RTL changes and an ECO without new wires
+--------------------------------------------------------
+
+Run 8's setup report put all 29 failing endpoints on the crossbar's fold difference, from ``u_sequencer.extension_mode`` to the lanes' multiplicand registers, with every cell of the path already SLVT. The difference added p after the 33-bit m - l, two carry chains in series. Commit e859a20 forms m - l + p beside m - l through one carry-save row, and ``make test-equiv`` proves the new crossbar equal to the frozen one with Yosys's equivalence commands (it fails on a copy whose constant is p + 2).
+
+A new bench run, ``last_beat``, stalls the stream for 0 to 16 idle cycles just before beat 255 and checks round 1's results. It failed on the frozen RTL from 12 idle cycles on::
+
+    BENCH FAIL last_beat edge 294 (261000): res_data beat 0 of case 7: expected 000000000000000000000000232c1cd3 seen 00000000000000000000000007980fd3
+
+By then ``linger`` has run out, and since it is loaded only at the operand edge, ``lane_enable`` dropped for the edge right after it. The lanes' products then reached the sum tree a cycle late, and round 1 read s(0) one product short. Commit 80161e2 adds ``lane_valid[0]`` to the enable terms, and the run passes.
+
+Both changes went through the whole flow again in a fresh clone. On the way the ECO stage changed in three ways, each from something this run or run 8 showed:
+
+- Run 8's re-route had moved the wires of nets that the ECO never touched (the worst path's nets came back with other shapes), and that cost 15 ps of setup. The ECO now first swaps cells between threshold flavours, which share footprint and pins and need no new wire: faster on paths short of setup and on drivers of slow edges, slower on paths short of hold. Then it moves leaf clock buffers by one flavour for useful skew, where every register on the leaf keeps 20 ps of setup and 12 ps of hold on the side the move costs. On run 8's routed layout this took setup from -12.3 to +2.3 ps and hold from -10.0 to -3.1 ps, and cleared all 11 slew pins.
+- Under jemalloc, which the ECO's router session preloads, OpenSTA crashed on a slack read right after a swap, so the swaps run in sessions of their own on the stock allocator, and each round decides all its swaps on one timing.
+- The ECO's router stopped twice with DRT-1231 on ``u_sequencer.high_select[4]``'s SE pin, about 13 minutes in, once as the stage stood and once with the neighbours of every new cell re-routed as well. The stage now keeps the route-free layout when the router stops.
+
+The stages, with their times on eight threads:
+
+==================  ===========  ========  =====================================================
+Stage               Commit       Minutes   Result
+==================  ===========  ========  =====================================================
+synthesis to CTS    80161e2      20        65,491 cells, 16 chains, 9,806 scan flops, 1 lockup latch
+clock trees         80161e2      8         8 cfg_clk root buffers, 3,600 hold buffers
+global route        80161e2      18        overflow 0, setup -1.9 ps, hold +2.1 ps, 488 hold buffers
+detailed route      80161e2      68        0 violations after 8 iterations, 26.0 GB
+ECO                 df5ca02      22        10 cells swapped, re-route stopped (28.8 GB), route-free layout kept
+fill and GDS        df5ca02      3
+==================  ===========  ========  =====================================================
+
+Extracted, the routed block met setup and read hold +4.0 ps, with 138 pins over the slew limit. Ten cells went to SLVT, which left setup at +6.9 ps and 78 slew pins; no leaf buffer had to move. The slew pins lie on two nets of global placement's buffer trees that detailed routing lengthened, ``net11601`` (a BUFx3 driving 47 loads) and ``net11571`` (a BUFx10 driving 75). Only new buffers mend those, and the ECO's re-route that would have placed them is the one that stopped::
+
+    ECO violations: setup 0 hold 0 slew 78 capacitance 0
+    [INFO RSZ-0038] Inserted 27 buffers in 40 nets.
+    [INFO RSZ-0032] Inserted 66 hold buffers.
+    ECO: 202 neighbours of new or moved cells
+    ECO: 652 nets rerouted
+    [ERROR DRT-1231] Pin u_sequencer.high_select\[4\]$_SDFF_PN0_/SE does not have access point
+    ECO: detailed route stopped (DRT-1231), the route-free layout stands
+
+The whole sign-off (``SIGNOFF_RECORD=1 make signoff``, which runs ``signoff run signoff/sce.toml -j 8 --record`` and then our scripts) took about 35 minutes and ended::
+
+    figures: bench_slice_cycles=9681 synth_cells=65491 die_area_um2=45367 core_area_um2=44452 cell_area_um2=10483 wire_length_um=6.8767e+05 power_mw=87.167 period_ns=0.8889 setup_slack_ns=0.006911 hold_slack_ns=0.005127 timed_endpoints=41800 exceptions=12 excepted_endpoints=8 max_delays_ns=5.8889
+    SIGNOFF OPEN sce (not signed off): 26 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The pending list had been set from a development sign-off of the same layout, so the first run matched it. The open items are the slew pins::
+
+    fail slew/func/SS: 67 pins over; worst _079802_/B 0.365 ns (at most 0.32), _079782_/B 0.3648 ns (at most 0.32)
+    fail slew/func/TT: 61 pins over; worst _079802_/B 0.3435 ns (at most 0.32), _079782_/B 0.3433 ns (at most 0.32)
+    fail slew/func/FF: 69 pins over; worst _072072_/B 0.3526 ns (at most 0.32), _072073_/A2 0.3525 ns (at most 0.32)
+
+and the same pins in shift mode.
+
+==========================  ==========================  ==========================
+Figure                      Run 8                       Run 9
+==========================  ==========================  ==========================
+setup WNS at SS             -27.7 ps                    +6.9 ps
+setup TNS at SS             -297 ps                     0
+hold, worst of SS and FF    -1.7 ps                     +5.1 ps
+slew pins at SS             2                           67
+placed cells                73,540                      73,254
+wire                        669,473 um                  687,675 um
+IR drop                     0.65%                       0.49%
+power on the workload       87.0 mW                     87.2 mW
+==========================  ==========================  ==========================
+
+Hold is +23.7 ps at SS and +13.2 ps at TT, setup +119.8 ps at TT and +170.1 ps at FF, and shift-mode setup +2,031.7 ps at SS. The rest: 49.3% utilization, 756,296 vias, no router violations, DRC 0 (38,547 markers in the 16 rules that stock blocks break too), LVS passed, clock skew 82.4 ps and port-register skew 28.8 ps at SS.
+
+Our own scripts all passed on run 9's final layout: the scan shift simulation (17 passed), the four-state reset simulation (56 passed), the assertion runs (10 passed, one more than before for ``last_beat``), the slice cycle count (9,681, equal to the model), the floorplan check (12 passed), the SLVT share (5,213 of 73,254 cells, 7.12%) and the clock report:
+
+======  =========================  =========================  ==========================  ===========
+Corner  core_clk, 9,667 registers  cfg_clk, 139 registers     SRAMs from register mean    cfg - core
+======  =========================  =========================  ==========================  ===========
+SS      309 to 397 ps, skew 88.1   348 to 361 ps, skew 13.8   +55.7 ps                    -1.4 ps
+TT      231 to 302 ps, skew 70.2   267 to 278 ps, skew 10.9   +51.5 ps                    +7.4 ps
+FF      189 to 249 ps, skew 60.3   221 to 230 ps, skew 9.1    +49.6 ps                    +11.3 ps
+======  =========================  =========================  ==========================  ===========
+
+The same layout, with the ECO's result copied by hand from the first swap session before the stage learned to keep it, had been through a development sign-off with the old pending list. It gave the same slack, slew, power and drop figures.
