@@ -65,3 +65,8 @@ output_ns = [0.0, 0.890]
 [[goal]]
 figure = "bench_slice_cycles"
 max = 11000
+
+# Outline frozen at RTL freeze: die 207.954 x 218.160 um
+[[goal]]
+figure = "die_area_um2"
+max = 45368
