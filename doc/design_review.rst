@@ -64,7 +64,7 @@ First review
      - A challenge register that is ready whenever empty would take about 9,000 working cycles out of the count.
      - minor
      - ``chal_ready`` rises after the round's second result beat and falls when a challenge is taken.
-     - Bench run ``challenge_delay``: the assertion on ``chal_ready`` and equal ``slice_cycles`` with and without delays.
+     - Bench run ``challenge`` (``+test=challenge +seed=3``), which runs one slice without and one with random challenge delays and fails unless both give the same ``slice_cycles``, and the bench's check of ``chal_ready`` against the expected wait state on every cycle.
 
 Second reading
 --------------
