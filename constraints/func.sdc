@@ -17,6 +17,9 @@ set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks cfg_clk] -hold
 set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks core_clk] -setup 65
 set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks core_clk] -hold 23
 
+# Clock-path transition, from the specification's clock section. The clock report reads this line.
+set_max_transition -clock_path 80 [all_clocks]
+
 # Test controls held off in functional mode
 set_case_analysis 0 [get_ports scan_en]
 # Test mode off, so the reset synchronizers drive the resets

@@ -16,6 +16,9 @@ set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks cfg_clk] -hold
 set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks core_clk] -setup 40
 set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks core_clk] -hold 23
 
+# Clock-path transition, from the specification's clock section. The clock report reads this line.
+set_max_transition -clock_path 80 [all_clocks]
+
 # Every scan flop takes its scan input in this mode
 set_case_analysis 1 [get_ports scan_en]
 # Test mode holds the synchronized resets inactive

@@ -74,4 +74,64 @@ if {[dict size $means] != 2} {
   puts [format "%s %s %s: cfg_clk mean %+.1f ps from core_clk mean, limit %.0f ps" $verdict $mode $corner $gap $gap_limit]
 }
 
+# Clock-path transition
+# We read the limit from the mode's own constraints, so that the report and the SDC agree.
+# CLOCK_SLEW_LIMIT tightens it for a negative run of this check.
+set source [open constraints/$mode.sdc]
+set constraints [read $source]
+close $source
+if {![regexp -line {^set_max_transition\s+-clock_path\s+([0-9.]+)\s} $constraints -> slew_limit]} {
+  puts "FAIL $mode $corner: constraints/$mode.sdc sets no clock-path transition limit"
+  exit 1
+}
+if {[info exists ::env(CLOCK_SLEW_LIMIT)]} { set slew_limit $::env(CLOCK_SLEW_LIMIT) }
+
+# Every pin of both trees, from the clock ports down through buffers and clock gates to the
+# clock pins of the registers, latches and SRAMs
+set block [ord::get_db_block]
+set tree_pins {}
+set nets {}
+foreach port {core_clk cfg_clk} { lappend nets [[$block findBTerm $port] getNet] }
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $tree_pins $name]} continue
+    dict set tree_pins $name 1
+    if {![$iterm isInputSignal]} continue
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master] && ![string match ICG* $master]} continue
+    if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+    }
+  }
+}
+
+set worst 0.0
+set worst_pin none
+set over 0
+set read 0
+dict for {name unused} $tree_pins {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "FAIL $mode $corner: clock pin $name not found in the timing graph"
+    incr failed
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  incr read
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin $name
+  }
+  if {$slew > $slew_limit} { incr over }
+}
+set verdict [expr {$over || !$read ? "FAIL" : "PASS"}]
+if {$verdict eq "FAIL"} { incr failed }
+puts [format "%s %s %s: clock slew %.1f ps worst over %d tree pins at %s, %d over the %.0f ps limit" \
+  $verdict $mode $corner $worst $read $worst_pin $over $slew_limit]
+
 exit [expr {$failed ? 1 : 0}]
