@@ -49,11 +49,11 @@ $(BUILD)/global_place.stamp: flow/global_place.tcl flow/settings.tcl constraints
   $(BUILD)/scan.odb FORCE
 	$(call stamp)
 
-$(BUILD)/repair.stamp: flow/repair.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
+$(BUILD)/repair.stamp: flow/repair.tcl flow/stage.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
   $(BUILD)/global_place.odb FORCE
 	$(call stamp)
 
-$(BUILD)/placed.stamp: flow/detail_place.tcl flow/fences.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
+$(BUILD)/placed.stamp: flow/detail_place.tcl flow/stage.tcl flow/fences.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
   $(BUILD)/repair.odb FORCE
 	$(call stamp)
 
@@ -136,6 +136,11 @@ signoff-function:
 
 signoff-early: $(BUILD)/placed.odb
 	signoff run signoff/sce.toml --early $(BUILD)/placed.odb -j 8
+
+# Hold buffers of the final layout by the class of endpoint they protect
+.PHONY: hold-buffers
+hold-buffers: $(BUILD)/final.odb
+	$(OPENROAD) scripts/hold_buffers.tcl | grep "^Hold"
 
 # Layout picture for the README, from the latest database of the flow
 PICTURE_DB ?= $(BUILD)/placed.odb

@@ -1,7 +1,7 @@
 Hesdin-SCE specification
 ========================
 
-Hesdin-SCE is the sumcheck engine of the prover die. The die has 32 of them, one beside each HBM3E pseudo-channel. An engine takes one slice from its channel and runs the ten local rounds of a degree-two sumcheck on it. The block is one flat level named ``sce``, built in ASAP7 at 1.125 GHz, with about 50,000 placed cells and eight 256x128 single-port SRAMs (``fakeram_256x128``, 16.72 x 84 um, all pins on one long edge in M4).
+Hesdin-SCE is the sumcheck engine of the prover die. The die has 32 of them, one beside each HBM3E pseudo-channel. An engine takes one slice from its channel and runs the ten local rounds of a degree-two sumcheck on it. The block is one flat level named ``sce``, built in ASAP7 at 1.125 GHz, with about 73,000 placed cells and eight 256x128 single-port SRAMs (``fakeram_256x128``, 16.72 x 84 um, all pins on one long edge in M4).
 
 A slice is two multilinear tables, f and g, of 1,024 entries each over the base field. The engine streams them in at 32 bytes a cycle, sums and folds them round by round, sends each round's two values out, waits for the round's challenge, and finally sends the two fully folded values f* and g*. The ports and registers are specified in the Hesdin-SCE interface specification. The die's side of clocks, resets and power is in the Hesdin-SCE integration notes.
 
@@ -249,7 +249,7 @@ Module                 Unit
 ``sce_reset_sync``     two-stage reset synchronizer with a test-mode bypass
 =====================  ==========================================================================================
 
-``LANES`` is a parameter of ``sce``. The schedule above is built for four lanes, and the first synthesis decides between 4 and the accepted fallback of 2 by the nearer cell count to 50,000. With two lanes the slice takes about 19,400 cycles. The decision is recorded in the run records.
+``LANES`` is a parameter of ``sce``. The schedule above is built for four lanes, and the first synthesis was to decide between 4 and the accepted fallback of 2 by the nearer cell count to the requirements' estimate of 50,000 placed cells. With two lanes the slice takes about 19,400 cycles, which misses the 11,000-cycle limit, so the block keeps four lanes. At four lanes it synthesizes to 65,491 cells, and scan, the clock trees, hold repair and buffering bring that to about 73,000 placed cells. That is the planned size from here on. The limits allow up to 100,000 cells, and the outline was sized from the synthesized area at 46% utilization, so the larger count costs no area beyond the plan's.
 
 The stream unpacker needs no skid buffer. ``strm_ready`` depends only on the sequencer's state and ``strm_valid``, and round 1 never stalls inside the block, so a beat is never offered that the block cannot take.
 
@@ -268,9 +268,15 @@ The die delivers cfg_clk rising with every second rising edge of core_clk. The c
 Clock trees
 ~~~~~~~~~~~
 
-Each clock gets its own tree of BUFx12 buffers from the tree builder, with the clock wires estimated on M5. The SRAM clock pins are taken off the clock nets before the trees are built, because the tree builder would give the SRAMs a tree of their own that arrives well apart from the registers. Each SRAM then gets a buffer of its own beside the nearest leaf buffer of ungated core_clk registers, fed by the same net, and the long wire to its clock pin comes after the buffer. The SRAMs are then clocked about 60 ps after the mean of the core_clk registers at SS, which costs hold buffers on their inputs and is the next thing to improve in the tree. Sinks more than 40 um from their leaf buffer get a buffer of their own beside them.
+Each clock gets its own tree of BUFx12 buffers from the tree builder, with the clock wires estimated on M5. A buffer beside the core_clk port drives the wire to the root, so that the die's driver sees a short wire. Before the tree is built, each lane's clock gate moves to the mean position of its registers, so that the tree below the gate stays inside its lane. The bank gates already stand in their channels beside their 128 read registers. The tree builder hangs a few registers straight on a net that also feeds buffers, and those would be clocked a whole level early, so each of them moves to the nearest leaf below that net. Sinks more than 40 um from their leaf buffer get a buffer of their own beside them.
 
 Paths between the two clocks are single-cycle paths, so buffers at the cfg_clk root delay it until the mean arrival of its registers matches core_clk's at SS. The port budgets count from each clock's mean arrival, and the constraints are read again once the trees are built, so that the port delays follow them.
+
+**Skew budget.** Timing uses the propagated clocks, so skew between a launch and a capture register comes straight off the path's 888.9 ps. The longest paths, from the sequencer into the lanes' operand registers, take about 806 ps at SS, and the setup uncertainty takes another 25 ps. That leaves about 58 ps, so we budget 50 ps of skew over all core_clk registers at SS. Run 9 had 82 ps, of which most came from two causes that the steps above remove: the SRAM clock wires loaded one leaf's parent net and made its registers 40 ps late, and one register hung on a trunk net and ran 45 ps early.
+
+**SRAM clock.** The SRAM's view asks for 50 ps of setup and 50 ps of hold on every input and gives 218 ps from clock to output (240 ps late and 196 ps early with its derate). If an SRAM is clocked a time d after the register mean, its input setup gains d, its input hold needs d more delay on every input path, and its read path into the bank's read register loses d. In run 9 the read path had about 470 ps of slack at SS and does not bind. The binding input is the write data to the farthest bank, which had 17 ps of setup at SS with the SRAM at the register mean. At d = 30 ps that path keeps 47 ps and the read path still keeps about 490 ps, while hold at FF asks for 88 ps of minimum delay on each SRAM input, against 113 ps at run 9's 55 ps. We therefore clock every SRAM 30 ps after the register mean at SS, within 15 ps. The SRAMs come off the clock nets before the trees are built, because the tree builder would give them a tree of their own. Each SRAM then gets a chain of clock buffers at most 45 um apart, from beside the nearest leaf buffer of ungated core_clk registers to a buffer in the channel beside its clock pin. The tree stage picks the level of the tree that feeds the chain, and the tree stage, global route and the ECO stage then change the flavour of chain buffers (SL, L or R) until each SRAM lies within 4 ps of the target on that stage's parasitics.
+
+**Clock transition.** A register's clock-to-output at SS grows with the slew of its clock edge, by about 5 ps from 20 to 40 ps and 6 ps more from 40 to 80 ps (SDFHx1, 2.9 fF load), and beyond that a clock wire starts to cost more than the buffer in front of it. Both modes' constraints hold every clock pin to 80 ps (``set_max_transition -clock_path``), a little under a tenth of the core period. The clock report reads the slew at every pin of both trees on the final layout, at every corner and mode, and fails where one is over.
 
 After routing, the ECO stage may change the threshold flavour of a leaf buffer. A slower leaf clocks its registers a few picoseconds later and a faster one earlier, with no change to any wire. The stage does this only for a register that still misses setup or hold, and only where every other register on the same leaf keeps 20 ps of setup and 12 ps of hold on the side that the move costs.
 

@@ -15,22 +15,22 @@ JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 ROUTER_ALLOCATOR := $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC))
 
 # Stage stamps
-$(BUILD)/stitched.stamp: flow/scan_stitch.tcl flow/fences.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
+$(BUILD)/stitched.stamp: flow/scan_stitch.tcl flow/stage.tcl flow/fences.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
   $(BUILD)/placed.odb FORCE
 	$(call stamp)
 
-$(BUILD)/cts.stamp: flow/cts.tcl flow/fences.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
+$(BUILD)/cts.stamp: flow/cts.tcl flow/stage.tcl flow/sram_clock.tcl flow/fences.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
   $(BUILD)/stitched.odb FORCE
 	$(call stamp)
 
-$(BUILD)/global_route.stamp: flow/global_route.tcl flow/fences.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
+$(BUILD)/global_route.stamp: flow/global_route.tcl flow/stage.tcl flow/sram_clock.tcl flow/fences.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
   $(BUILD)/cts.odb FORCE
 	$(call stamp)
 
 $(BUILD)/routed.stamp: flow/detail_route.tcl flow/settings.tcl $(BUILD)/global_route.odb FORCE
 	$(call stamp)
 
-$(BUILD)/eco.stamp: flow/eco.tcl flow/eco_swap.tcl flow/swaps.tcl flow/fences.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
+$(BUILD)/eco.stamp: flow/eco.tcl flow/eco_swap.tcl flow/swaps.tcl flow/stage.tcl flow/sram_clock.tcl flow/fences.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
   $(BUILD)/routed.odb FORCE
 	$(call stamp)
 
@@ -80,11 +80,59 @@ $(BUILD)/final.odb: $(BUILD)/final.stamp
 scan-sim: $(BUILD)/final.odb
 	tests/scan/run.sh $(BUILD)/final.v
 
-# Hand-off views, one session a corner, since with both corners loaded the fast view would take the
-# slow corner's delays
-handoff: $(BUILD)/final.odb
+# Hand-off views
+# Each timing view comes from a session of its own at one corner, since with both corners loaded
+# the fast view would take the slow corner's delays. HANDOFF_BUILD may name another folder that
+# holds a finished block's final.odb, final.spef and final.gds.
+HANDOFF_BUILD := $(BUILD)
+HANDOFF_VIEWS = $(HANDOFF_BUILD)/handoff
+HANDOFF_LOGS = $(HANDOFF_BUILD)/logs
+VIEW_FILES := sce.lef sce_SS.lib sce_FF.lib sce.func.sdc sce.shift.sdc
+
+.PHONY: handoff-check views
+
+define view_session
+	BUILD_DIR=$(HANDOFF_BUILD) $(1) $(OPENROAD) flow/handoff.tcl > $(HANDOFF_LOGS)/handoff_$(2).log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/handoff_$(2).log; exit 1; }
+endef
+
+handoff: $(HANDOFF_BUILD)/final.odb
+	@mkdir -p $(HANDOFF_LOGS)
+	$(call view_session,VIEW=layout,layout)
+	$(call view_session,VIEW=model VIEW_CORNER=SS,model_SS)
+	$(call view_session,VIEW=model VIEW_CORNER=FF,model_FF)
+	$(call view_session,VIEW=latency VIEW_MODE=func VIEW_CORNER=SS,latency_func_SS)
+	$(call view_session,VIEW=latency VIEW_MODE=func VIEW_CORNER=FF,latency_func_FF)
+	$(call view_session,VIEW=latency VIEW_MODE=shift VIEW_CORNER=SS,latency_shift_SS)
+	$(call view_session,VIEW=latency VIEW_MODE=shift VIEW_CORNER=FF,latency_shift_FF)
+	$(call view_session,VIEW=constraints,constraints)
+	grep -h "^Latency" $(HANDOFF_LOGS)/handoff_latency_*.log
+	ls -l $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory handoff-check HANDOFF_BUILD=$(HANDOFF_BUILD)
+
+# Read-back of the views
+# The block's own port timing comes first, one session a corner. The views are then read in a
+# session that knows nothing of the build, once as they are and once with a pin taken out of the
+# abstract, which must fail. VIEW_PLAIN=1 times the block's side without drivers and derates.
+PLAIN_SUFFIX = $(if $(VIEW_PLAIN),_plain)
+
+handoff-check:
 	for corner in SS FF; do \
-	  BUILD_DIR=$(BUILD) VIEW_CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
-	    || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	  BUILD_DIR=$(HANDOFF_BUILD) VIEW_DIR=$(HANDOFF_VIEWS) VIEW_PLAIN=$(VIEW_PLAIN) READ_SIDE=block VIEW_CORNER=$$corner \
+	    $(OPENROAD) scripts/read_views.tcl > $(HANDOFF_LOGS)/read_views_block$(PLAIN_SUFFIX)_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/read_views_block$(PLAIN_SUFFIX)_$$corner.log; exit 1; }; \
 	done
-	ls -l $(BUILD)/handoff
+	VIEW_DIR=$(HANDOFF_VIEWS) VIEW_PLAIN=$(VIEW_PLAIN) $(OPENROAD) scripts/read_views.tcl > $(HANDOFF_LOGS)/read_views$(PLAIN_SUFFIX).log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|Read-back|Ports|Pins|Input|Output|  )" $(HANDOFF_LOGS)/read_views$(PLAIN_SUFFIX).log; exit $$status
+	VIEW_DIR=$(HANDOFF_VIEWS) VIEW_DROP_PIN=res_last $(OPENROAD) scripts/read_views.tcl \
+	  > $(HANDOFF_LOGS)/read_views_dropped.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|Read-back)" $(HANDOFF_LOGS)/read_views_dropped.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL res_last has no pin in the abstract" $(HANDOFF_LOGS)/read_views_dropped.log; then \
+	    echo "FAIL the read-back let an abstract without res_last pass"; exit 1; \
+	  fi
+
+# Committed copies of the views. GDS, netlist and SPEF stay in the build.
+views:
+	@mkdir -p views
+	cp $(addprefix $(HANDOFF_VIEWS)/,$(VIEW_FILES)) views/
+	ls -l views

@@ -2,18 +2,11 @@
 
 source flow/settings.tcl
 source flow/fences.tcl
+source flow/stage.tcl
+source flow/sram_clock.tcl
 if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 
-set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
-define_corners slow fast
-source $platform_dir/liberty_suppressions.tcl
-foreach lib $slow_libs { read_liberty -corner slow $lib }
-foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_db $build_dir/stitched.odb
-read_sdc $flow_sdc
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+open_stage stitched.odb {slow fast}
 
 # The platform's clock wire is a 51 ohm/um average, and the trees run on M5 at 19.
 set_wire_rc -clock -layer M5
@@ -34,7 +27,98 @@ foreach sram $srams {
   $pin disconnect
 }
 
+# Clock gates
+# Global placement left the lane gates up to 87 um from the middle of their lane's registers, and the
+# tree below each gate then spread over half the core. Each lane gate moves to the mean of its
+# registers. The bank gates already stand in their channel beside their 128 read registers, and
+# moved there they left a read-clock buffer that the legalizer could not place (DPL-0036).
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] <= 256} continue
+  lassign [$inst getLocation] old_x old_y
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $inst setLocation $x $y
+  puts [format "Clock gate %s: %d registers, moved %.1f um" [$inst getName] [llength $xs] \
+    [expr {(abs($x - $old_x) + abs($y - $old_y)) / double([$block getDbUnitsPerMicron])}]]
+}
+
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets
+
+# Clock port buffer
+# The port's driver reached the root buffer in the middle of the core over a 100 um wire, which gave
+# 83 ps of slew at the root in run 9. A buffer beside the port drives that wire now.
+set dbu [$block getDbUnitsPerMicron]
+set port [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+insert_buffer -net core_clk -buffer_cell $clock_buffer -buffer_name core_clk_port_buffer \
+  -location [list [expr {[$port xMin] / double($dbu)}] [expr {[$port yMin] / double($dbu) - 3}]]
+
+# Registers on trunk nets
+# The tree builder hangs a few registers straight on a net that also feeds clock buffers, and those
+# run a whole level early (45 ps at SS in run 9). Each moves to the nearest leaf below that net.
+proc register_sink {iterm} {
+  regexp {^(SDF|DFF|DLL)} [[[$iterm getInst] getMaster] getName]
+}
+proc leaves_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        set registers 0
+        set buffers 0
+        foreach load [$output getITerms] {
+          if {![$load isInputSignal]} continue
+          if {[register_sink $load]} { incr registers }
+          if {[string match BUF* [[[$load getInst] getMaster] getName]]} { incr buffers }
+        }
+        if {$registers && !$buffers} { lappend found $inst } else { lappend next $output }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+set trunk_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[register_sink $iterm]} { lappend registers $iterm }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { incr buffers }
+  }
+  if {![llength $registers] || !$buffers} continue
+  set leaves_here [leaves_below $net]
+  if {![llength $leaves_here]} continue
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    foreach leaf $leaves_here {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $leaf $distance] }
+    }
+    $iterm disconnect
+    $iterm connect [[[lindex $nearest 0] findITerm Y] getNet]
+    incr trunk_registers
+  }
+}
+puts "Clock trunks: $trunk_registers registers moved to a leaf"
 
 # Leaves by clock port, and whether a clock gate stands above them
 proc clock_source {net} {
@@ -53,7 +137,6 @@ proc clock_source {net} {
   return {}
 }
 
-set dbu [$block getDbUnitsPerMicron]
 proc new_clock_buffer {name x y feed} {
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_buffer] ${name}_buffer]
   $buffer setLocation $x $y
@@ -108,12 +191,51 @@ dict for {port found} $leaves {
 }
 
 # SRAM clocks back on the tree
-# Each SRAM gets a buffer of its own beside the nearest leaf buffer of ungated registers of its clock,
-# fed by the same net, so that no clock gate stops it, and the long wire to the SRAM's clock pin
-# follows the buffer. At the pin itself the buffer could not be legalized at the die's edge (DPL-0036).
-# Extracted, this clocks the SRAMs about 60 ps after the register mean at SS, against 28 ps with the
-# buffer at the pin, and that costs hold buffers on every SRAM input. Fed from higher up the tree,
-# the long wire shifted whole halves of the tree and cost 60 ps of setup.
+# Each SRAM is clocked 30 ps after the mean of its registers at SS (specification, "Clock trees").
+# In run 9 one buffer beside a leaf drove a 54 to 88 um wire to each SRAM's clock pin, which gave
+# 162 ps of slew at the pin and offsets from +38 to +77 ps. Now a chain of clock buffers at most
+# 45 um apart runs from beside the nearest leaf of ungated registers to a buffer beside the clock
+# pin, and we pick the level of the tree that feeds the chain so that the SRAM lands nearest the target.
+set chain_step [expr {45 * $dbu}]
+set core [$block getCoreArea]
+# The write selects crowd the channel beside the SRAM's data and clock pins, and a buffer there, 3 or
+# 12 um from the core's edge, left a cell that the legalizer could not place (DPL-0017). So the chain
+# ends 30 um along the channel from the pin, and one wire runs on to the pin.
+set pin_reach [expr {30 * $dbu}]
+
+proc chain_points {from_x from_y to_x to_y} {
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {max(1, int(ceil($length / double($::chain_step))))}]
+  set points {}
+  for {set i 0} {$i <= $count} {incr i} {
+    set run [expr {$length * $i / double($count)}]
+    set across [expr {abs($to_x - $from_x)}]
+    if {$run <= $across} {
+      lappend points [list [expr {round($from_x + ($to_x > $from_x ? $run : -$run))}] $from_y]
+    } else {
+      set rest [expr {$run - $across}]
+      lappend points [list $to_x [expr {round($from_y + ($to_y > $from_y ? $rest : -$rest))}]]
+    }
+  }
+  return $points
+}
+
+# Candidate feeds from the leaf's own net upwards, latest first
+proc feeds_above {leaf_buffer} {
+  set feeds [list [[$leaf_buffer findITerm Y] getNet]]
+  set net [[$leaf_buffer findITerm A] getNet]
+  while {$net ne "NULL" && [llength $feeds] < 6} {
+    lappend feeds $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $feeds
+}
+
+set sram_chains {}
 set index 0
 foreach sram $srams {
   set port [dict get $sram_clocks [$sram getName]]
@@ -126,18 +248,81 @@ foreach sram $srams {
     if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $leaf_buffer $distance $x $y] }
   }
   lassign $nearest leaf_buffer distance x y
-  set feed [[$leaf_buffer findITerm A] getNet]
-  [$sram findITerm clk] connect [new_clock_buffer sram_clock_$index $x $y $feed]
-  puts [format "SRAM %s from %s beside the leaf buffer %s, %.1f um from its clock pin" [$sram getName] \
-    [$feed getName] [$leaf_buffer getName] [expr {$distance / double($dbu)}]]
+
+  # The pin faces the channel, so the last buffer stands in the channel beside it.
+  set macro [$sram getBBox]
+  set side [expr {[$pin xMin] <= [$macro xMin] + $dbu ? -1 : 1}]
+  set end_x [expr {[$pin xMin] + $side * 2 * $dbu}]
+  set end_y [expr {min(max([$pin yMin], [$macro yMin] + $pin_reach), [$macro yMax] - $pin_reach)}]
+
+  set feeds [feeds_above $leaf_buffer]
+  set level [expr {min(3, [llength $feeds] - 1)}]
+  set feed [lindex $feeds $level]
+  set net $feed
+  set first ""
+  set step 0
+  foreach point [chain_points $x $y $end_x $end_y] {
+    set net [new_clock_buffer sram_clock_${index}_$step {*}$point $net]
+    if {$first eq ""} { set first [$block findInst sram_clock_${index}_0_buffer] }
+    incr step
+  }
+  [$sram findITerm clk] connect $net
+  dict set sram_chains [$sram getName] [list $first $feeds $level {}]
+  puts [format "SRAM %s: %d clock buffers from beside the leaf buffer %s, %.1f um from its clock pin" [$sram getName] \
+    $step [$leaf_buffer getName] [expr {$distance / double($dbu)}]]
   incr index
 }
 legalize
 
+set ::clock_tree_built 1
+
+# Each round moves every SRAM that is more than 10 ps off one level towards the target, and the
+# level that came nearest stands at the end.
+# The feeds change through odb, and OpenSTA's incremental update after such a change read SRAM
+# arrivals up to 50 ps off in a trial, so each round times the block afresh.
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  sta::find_timing -full_update
+  set mean [mean_clock_arrival core_clk slow]
+  set moved 0
+  foreach sram $srams {
+    lassign [dict get $sram_chains [$sram getName]] first feeds level tried
+    set offset [expr {[sram_clock_arrival $sram] - $mean}]
+    dict set tried $level $offset
+    set next [expr {$offset > $sram_offset ? $level + 1 : $level - 1}]
+    if {abs($offset - $sram_offset) > 10 && $next >= 0 && $next < [llength $feeds] && ![dict exists $tried $next]} {
+      set level $next
+      set input [$first findITerm A]
+      $input disconnect
+      $input connect [lindex $feeds $level]
+      incr moved
+    }
+    dict set sram_chains [$sram getName] [list $first $feeds $level $tried]
+    puts [format "SRAM clock round %d: %s fed at level %d, %+.1f ps from the register mean" $round [$sram getName] \
+      [lindex [dict get $sram_chains [$sram getName]] 2] $offset]
+  }
+  if {!$moved} break
+}
+foreach sram $srams {
+  lassign [dict get $sram_chains [$sram getName]] first feeds level tried
+  if {![dict exists $tried $level]} {
+    set best $level
+  } else {
+    set best [lindex [lsort -real -index 1 [lmap {candidate offset} $tried { list $candidate [expr {abs($offset - $sram_offset)}] }]] 0 0]
+  }
+  if {$best != $level} {
+    set input [$first findITerm A]
+    $input disconnect
+    $input connect [lindex $feeds $best]
+  }
+  puts [format "SRAM clock: %s fed at level %d" [$sram getName] $best]
+}
+estimate_parasitics -placement
+tune_sram_clocks {estimate_parasitics -placement}
+
 # Clock balance
 # Paths between the two clocks are single-cycle paths, so cfg_clk's short tree gets buffers at its
 # root until its registers' mean arrival matches core_clk's at the slow corner.
-set ::clock_tree_built 1
 estimate_parasitics -placement
 
 set port [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
@@ -182,15 +367,6 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
-report_tns
-report_wns
-report_tns -min
-report_worst_slack -min
-foreach {corner delay} {slow max slow min fast min} {
-  puts "Worst $delay slack at $corner"
-  report_checks -path_delay $delay -scenes $corner -format slack_only
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
+report_stage
 
 write_db $build_dir/cts.odb

@@ -1,12 +1,9 @@
 # Detailed placement
 
 source flow/settings.tcl
+source flow/stage.tcl
 
-source $platform_dir/liberty_suppressions.tcl
-foreach lib $slow_libs { read_liberty $lib }
-read_db $build_dir/repair.odb
-read_sdc $flow_sdc
-source $platform_dir/setRC.tcl
+open_stage repair.odb
 
 source flow/fences.tcl
 legalize 0

@@ -2,13 +2,11 @@
 
 source flow/settings.tcl
 source flow/swaps.tcl
+source flow/stage.tcl
+source flow/sram_clock.tcl
 if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 
-set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
-define_corners slow fast
-source $platform_dir/liberty_suppressions.tcl
-foreach lib $slow_libs { read_liberty -corner slow $lib }
-foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_libraries {slow fast}
 set input [file join $build_dir $::env(SWAP_INPUT)]
 set parasitics [file join $build_dir $::env(SWAP_PARASITICS)]
 set output [file join $build_dir $::env(SWAP_OUTPUT)]
@@ -23,6 +21,7 @@ report_wns
 report_tns
 report_worst_slack -min
 
+tune_sram_clocks
 route_free_repair
 
 report_wns

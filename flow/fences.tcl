@@ -15,7 +15,10 @@ proc clock_cell {inst} {
 # only room near them is the channel, so after repair cells over either SRAM of the pair join it too.
 # Global placement also leaves ordinary logic over the SRAMs, which belongs outside, so the
 # first legalization leaves that out.
-# Clock buffers over an SRAM are legalized outside, next to the rest of their tree.
+# Clock buffers over an SRAM are legalized outside, next to the rest of their tree. The tree builder
+# also puts buffers against an SRAM's edge, in its halo beside the channel. The halo has no site and
+# the fence left them none nearer than 27 um (DPL-0036), so they join the channel. They are moved
+# inside it first, since the fence's own pass could not place them from the halo (DPL-0017).
 proc legalize {{over_srams 1}} {
   set block [ord::get_db_block]
   set beside [expr {round(2 * $::macro_halo * [$block getDbUnitsPerMicron])}]
@@ -39,8 +42,12 @@ proc legalize {{over_srams 1}} {
       if {[$inst isFixed] || [$inst getGroup] ne "NULL"} continue
       lassign [$inst getLocation] x y
       if {$x < $x1 || $x >= $x2 || $y < $y1 || $y >= $y2} continue
-      set in_channel [expr {$x >= [$box xMin] && $x < [$box xMax]}]
+      set in_channel [expr {$x >= [$box xMin] - $beside && $x < [$box xMax] + $beside}]
       if {!$in_channel && [clock_cell $inst]} continue
+      set width [[$inst getMaster] getWidth]
+      if {$in_channel && ($x < [$box xMin] || $x + $width > [$box xMax])} {
+        $inst setLocation [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}] $y
+      }
       $group addInst $inst
       incr joined
     }

@@ -2,19 +2,11 @@
 
 source flow/settings.tcl
 source flow/fences.tcl
+source flow/stage.tcl
+source flow/sram_clock.tcl
 if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 
-set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
-define_corners slow fast
-source $platform_dir/liberty_suppressions.tcl
-foreach lib $slow_libs { read_liberty -corner slow $lib }
-foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_db $build_dir/cts.odb
-set ::clock_tree_built 1
-read_sdc $flow_sdc
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+open_stage cts.odb {slow fast}
 
 # The machine is shared, so pin access and routing keep to six threads whatever the command line gave.
 set_thread_count 6
@@ -27,9 +19,16 @@ pin_access
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/congestion.rpt -verbose
 
 # Repair
+# In run 9 detailed routing raised the slew of two buffer trees by up to 39% over their global-route
+# figure (205 to 285 ps at one pin), and 67 pins ended over the 320 ps limit. Repair here therefore
+# aims 30% inside the slew limit, so that a pin at 224 ps may grow by 39% and stay under it, and 20%
+# inside the capacitance limit.
+set slew_margin 30
+set cap_margin 20
 set hold_margin 10
 estimate_parasitics -global_routing
-repair_design
+tune_sram_clocks {estimate_parasitics -global_routing}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 global_route -start_incremental
 legalize
@@ -49,16 +48,12 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -global_routing
-report_tns
-report_wns
-report_tns -min
-report_worst_slack -min
-foreach {corner delay} {slow max slow min fast min} {
-  puts "Worst $delay slack at $corner"
-  report_checks -path_delay $delay -scenes $corner -format slack_only
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
+report_stage
 
 write_guides $build_dir/route.guide
 write_db $build_dir/global_route.odb
+
+# Pins within the repair margin, counted against a limit tightened by that margin
+set_max_transition [expr {320 * (100 - $slew_margin) / 100.0}] [current_design]
+report_check_types -max_slew -violators
+puts "Slew margin: [sta::max_slew_violation_count] pins within $slew_margin% of the limit"

@@ -1,14 +1,9 @@
 # Repair at the slow corner
 
 source flow/settings.tcl
+source flow/stage.tcl
 
-source $platform_dir/liberty_suppressions.tcl
-foreach lib $slow_libs { read_liberty $lib }
-read_db $build_dir/global_place.odb
-read_sdc $flow_sdc
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+open_stage global_place.odb
 estimate_parasitics -placement
 
 buffer_ports

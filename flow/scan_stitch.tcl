@@ -2,15 +2,10 @@
 
 source flow/settings.tcl
 source flow/fences.tcl
+source flow/stage.tcl
 if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 
-source $platform_dir/liberty_suppressions.tcl
-foreach lib $slow_libs { read_liberty $lib }
-read_db $build_dir/placed.odb
-read_sdc $flow_sdc
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+open_stage placed.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -46,6 +46,9 @@ slice_cycles() {
   [ -n "$measured" ] && [ -n "$predicted" ] && [ "$measured" -le 11000 ] && [ "$measured" -eq "$predicted" ]
 }
 
+# The hand-off views first, since sign-off compares them with the committed copies in views/
+step handoff make --no-print-directory handoff
+
 # SIGNOFF_RECORD=1 also writes runs/signoff.csv from this run, to be committed
 step signoff signoff run signoff/sce.toml -j 8 ${SIGNOFF_RECORD:+--record}
 step scan-shift tests/scan/run.sh $build/final.v

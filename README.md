@@ -56,7 +56,7 @@ The whole sign-off of run 9 ended in SIGNOFF OPEN: 26 checks passed, electrical 
 
 ## Mutant survivors
 
-The mutants check draws 30 mutants over all modules and 20 in control logic. The bench run `last_beat` was written for mutant 93, and it found the stall fault fixed in 80161e2. With the fault fixed, mutant 93 changes nothing at the ports either. For each survivor below we worked out why no legal input sequence shows it. A cycle-by-cycle comparison of every output between the mutated and the plain netlist, over random legal traffic with frequent core resets, found no difference for any of them but 93. That comparison ran on the RTL before 80161e2 and is not part of the repository.
+The mutants check draws 30 mutants over all modules and 20 in control logic. The bench run `last_beat` was written for mutant 93, and it found the stall fault fixed in 80161e2. With the fault fixed, mutant 93 changes nothing at the ports either. For each survivor below we worked out why no legal input sequence shows it.
 
 | Mutant | Change | Why the ports never show it |
 |---|---|---|
