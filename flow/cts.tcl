@@ -235,6 +235,25 @@ proc feeds_above {leaf_buffer} {
   return $feeds
 }
 
+# A chain starts beside the buffer that drives its feed, so that the feed net takes one more input
+# and no long wire. Started beside the leaf and fed from higher up, the chains hung 100 um of wire
+# on a trunk net in a trial and made the registers below that net up to 80 ps late.
+proc build_chain {sram name feed end_x end_y} {
+  set old [sram_chain $sram]
+  set old_nets [lmap buffer $old { [$buffer findITerm Y] getNet }]
+  foreach buffer $old { odb::dbInst_destroy $buffer }
+  foreach net $old_nets { odb::dbNet_destroy $net }
+  lassign [[[$feed getFirstOutput] getInst] getLocation] x y
+  set net $feed
+  set step 0
+  foreach point [chain_points $x $y $end_x $end_y] {
+    set net [new_clock_buffer ${name}_$step {*}$point $net]
+    incr step
+  }
+  [$sram findITerm clk] connect $net
+  return $step
+}
+
 set sram_chains {}
 set index 0
 foreach sram $srams {
@@ -257,19 +276,10 @@ foreach sram $srams {
 
   set feeds [feeds_above $leaf_buffer]
   set level [expr {min(3, [llength $feeds] - 1)}]
-  set feed [lindex $feeds $level]
-  set net $feed
-  set first ""
-  set step 0
-  foreach point [chain_points $x $y $end_x $end_y] {
-    set net [new_clock_buffer sram_clock_${index}_$step {*}$point $net]
-    if {$first eq ""} { set first [$block findInst sram_clock_${index}_0_buffer] }
-    incr step
-  }
-  [$sram findITerm clk] connect $net
-  dict set sram_chains [$sram getName] [list $first $feeds $level {}]
-  puts [format "SRAM %s: %d clock buffers from beside the leaf buffer %s, %.1f um from its clock pin" [$sram getName] \
-    $step [$leaf_buffer getName] [expr {$distance / double($dbu)}]]
+  set count [build_chain $sram sram_clock_${index}_0 [lindex $feeds $level] $end_x $end_y]
+  dict set sram_chains [$sram getName] [list $index $feeds $level {} $end_x $end_y]
+  puts [format "SRAM %s: %d clock buffers from level %d above the leaf buffer %s, %.1f um from its clock pin" \
+    [$sram getName] $count $level [$leaf_buffer getName] [expr {$distance / double($dbu)}]]
   incr index
 }
 legalize
@@ -278,45 +288,40 @@ set ::clock_tree_built 1
 
 # Each round moves every SRAM that is more than 10 ps off one level towards the target, and the
 # level that came nearest stands at the end.
-# The feeds change through odb, and OpenSTA's incremental update after such a change read SRAM
-# arrivals up to 50 ps off in a trial, so each round times the block afresh.
-for {set round 0} {$round < 6} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
-  sta::find_timing -full_update
   set mean [mean_clock_arrival core_clk slow]
   set moved 0
   foreach sram $srams {
-    lassign [dict get $sram_chains [$sram getName]] first feeds level tried
+    lassign [dict get $sram_chains [$sram getName]] index feeds level tried end_x end_y
     set offset [expr {[sram_clock_arrival $sram] - $mean}]
     dict set tried $level $offset
+    puts [format "SRAM clock round %d: %s at level %d, %+.1f ps from the register mean" $round [$sram getName] $level $offset]
     set next [expr {$offset > $sram_offset ? $level + 1 : $level - 1}]
     if {abs($offset - $sram_offset) > 10 && $next >= 0 && $next < [llength $feeds] && ![dict exists $tried $next]} {
       set level $next
-      set input [$first findITerm A]
-      $input disconnect
-      $input connect [lindex $feeds $level]
+      build_chain $sram sram_clock_${index}_$round [lindex $feeds $level] $end_x $end_y
       incr moved
     }
-    dict set sram_chains [$sram getName] [list $first $feeds $level $tried]
-    puts [format "SRAM clock round %d: %s fed at level %d, %+.1f ps from the register mean" $round [$sram getName] \
-      [lindex [dict get $sram_chains [$sram getName]] 2] $offset]
+    dict set sram_chains [$sram getName] [list $index $feeds $level $tried $end_x $end_y]
   }
   if {!$moved} break
+  legalize
 }
+set moved 0
 foreach sram $srams {
-  lassign [dict get $sram_chains [$sram getName]] first feeds level tried
-  if {![dict exists $tried $level]} {
-    set best $level
-  } else {
+  lassign [dict get $sram_chains [$sram getName]] index feeds level tried end_x end_y
+  set best $level
+  if {[dict exists $tried $level]} {
     set best [lindex [lsort -real -index 1 [lmap {candidate offset} $tried { list $candidate [expr {abs($offset - $sram_offset)}] }]] 0 0]
   }
   if {$best != $level} {
-    set input [$first findITerm A]
-    $input disconnect
-    $input connect [lindex $feeds $best]
+    build_chain $sram sram_clock_${index}_best [lindex $feeds $best] $end_x $end_y
+    incr moved
   }
   puts [format "SRAM clock: %s fed at level %d" [$sram getName] $best]
 }
+if {$moved} { legalize }
 estimate_parasitics -placement
 tune_sram_clocks {estimate_parasitics -placement}
 
