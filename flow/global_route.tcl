@@ -27,7 +27,7 @@ set slew_margin 30
 set cap_margin 20
 set hold_margin 10
 estimate_parasitics -global_routing
-tune_sram_clocks {estimate_parasitics -global_routing}
+sram_clock_report "at global route"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 global_route -start_incremental

@@ -2,7 +2,8 @@
 
 # The specification's clock section sets each SRAM's clock 30 ps after the mean of the core_clk
 # registers at SS. A chain buffer of another flavour moves its SRAM by a few picoseconds with no
-# new wire, so the tree stage, global route and the ECO stage each bring every SRAM nearer.
+# new wire, so the tree stage and the ECO stage each bring every SRAM nearer. Global route only
+# reports them, since repair_design stopped there with EST-0104 after a swap.
 set sram_offset 30.0
 set sram_tolerance 4.0
 set chain_flavours {SL L R}
