@@ -2,23 +2,13 @@
 
 source flow/settings.tcl
 source flow/fences.tcl
+source flow/stage.tcl
 if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 
-set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
-define_corners slow fast
-source $platform_dir/liberty_suppressions.tcl
-foreach lib $slow_libs { read_liberty -corner slow $lib }
-foreach lib $fast_libs { read_liberty -corner fast $lib }
-# The first swap session has tried what needs no new wire. The re-route below also re-routes
-# nets that the ECO never touched, which cost run 8 15 ps of setup along its worst path.
-read_db $build_dir/eco_swapped.odb
-set ::clock_tree_built 1
-read_sdc $flow_sdc
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
-
+# The first swap session has tried what needs no new wire.
+open_stage eco_swapped.odb {slow fast}
 set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
 
 # The re-route moved hold by up to 7 ps and slew by 20 ps in the first full run, so repair
 # aims that far inside the limits.
@@ -51,8 +41,69 @@ report_tns
 report_wns
 report_worst_slack -min
 
+# Worst paths
+# We note the wire length of every net on the 20 worst setup paths at the slow corner, and compare
+# it once the new wires are in.
+proc wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set last {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {$last ne {}} { incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}] }
+      set last $point
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last {}
+    }
+  }
+  return [expr {double($length) / $::microns}]
+}
+
+# The count applies to each path group, so we sort all groups' paths by slack and keep 20.
+set watched {}
+set paths [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 20 -endpoint_path_count 1]
+foreach path [lrange $paths 0 19] {
+  foreach pin [[$path path] pins] {
+    set term [sta::sta_to_db_pin $pin]
+    if {$term eq "NULL"} { set term [$block findBTerm [get_full_name $pin]] }
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    set net [$term getNet]
+    dict set watched [$net getName] [wire_length $net]
+  }
+}
+if {![dict size $watched]} { error "ECO: no nets found on the worst setup paths" }
+
+# A net whose pins the ECO changed may change length. One freed for the router's sake, or held, should
+# keep it.
+proc report_watched {} {
+  set outside {changed 0 freed 0 held 0}
+  dict for {name before} $::watched {
+    set after [wire_length [$::block findNet $name]]
+    set change [expr {$before > 0 ? 100.0 * ($after - $before) / $before : ($after > 0 ? 100.0 : 0.0)}]
+    if {abs($change) <= 1.0} continue
+    if {[dict exists $::changed $name]} {
+      set cause changed
+    } elseif {[dict exists $::routed $name]} {
+      set cause freed
+    } else {
+      set cause held
+    }
+    dict incr outside $cause
+    puts [format "ECO: worst-path net %s (%s) went from %.2f to %.2f um, %+.1f%%" $name $cause $before $after $change]
+  }
+  puts "ECO: [dict size $::watched] nets on the 20 worst setup paths,\
+    [tcl::mathop::+ {*}[dict values $outside]] with wire length changed by more than 1% ($outside)"
+}
+set changed {}
+set routed {}
+
 if {![violations]} {
   puts "ECO: nothing to route"
+  report_watched
   write_db $build_dir/eco_route.odb
   file copy -force $build_dir/routed.spef $build_dir/eco.spef
   exit
@@ -64,6 +115,10 @@ proc signature {net} {
 }
 proc placement {inst} {
   list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
+}
+proc changed_cell {inst} {
+  set name [$inst getName]
+  expr {![dict exists $::cells_before $name] || [dict get $::cells_before $name] ne [placement $inst]}
 }
 set nets_before {}
 foreach net [$block getNets] {
@@ -79,71 +134,59 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# Only new and resized cells move.
+# Legalization
+# Only new and resized cells move. A new cell keeps one free site on either side, so that the router
+# finds access points on its pins and on its neighbours' pins beside the wires that stay.
 set held {}
+set new_cells {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [placement $inst]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $cells_before [$inst getName]]} { lappend new_cells [$inst getName] }
+  if {[changed_cell $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend held $inst
 }
+if {[llength $new_cells]} { set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1 }
 legalize
+if {[llength $new_cells]} { set_placement_padding -instances [get_cells $new_cells] -left 0 -right 0 }
 foreach inst $held { $inst setPlacementStatus PLACED }
 
-# Wires of every net whose pins changed or moved go, and the router draws them again.
-# So do the signal wires of the cells that stand beside a new or moved cell in its row. In run 9
-# the router stopped with DRT-1231 on such a neighbour's pin, whose old wire kept an access point
-# that the new cell had blocked.
+# Changed nets
+# A net is routed again when its pins changed or one of its cells moved or changed size. Every other
+# wire stays as the routed stage drew it.
 set changed {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [placement $inst]} continue
-  set box [$inst getBBox]
-  dict lappend changed [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-proc beside {inst} {
-  set box [$inst getBBox]
-  if {![dict exists $::changed [$box yMin]]} { return 0 }
-  foreach span [dict get $::changed [$box yMin]] {
-    lassign $span low high
-    if {[$box xMax] >= $low - $::reach && [$box xMin] <= $high + $::reach} { return 1 }
-  }
-  return 0
-}
-set touched {}
-set neighbours 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set moved [expr {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [placement $inst]}]
-  if {!$moved && ![beside $inst]} continue
-  if {!$moved} { incr neighbours }
+  if {![changed_cell $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {!$moved && [$net getSigType] eq "CLOCK"} continue
-    dict set touched [$net getName] $net
+    dict set changed [$net getName] $net
   }
 }
-puts "ECO: $neighbours neighbours of new or moved cells"
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [signature $net]} continue
-  dict set touched $name $net
+  dict set changed $name $net
 }
-dict for {name net} $touched {
+dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "ECO: [dict size $touched] nets rerouted"
+puts "ECO: [llength $new_cells] new cells, [dict size $changed] changed nets"
 
 global_route -end_incremental
-set_thread_count 6
+write_def $build_dir/eco_patch.def
+write_guides $build_dir/eco_patch.guide
 
-# Should the router still find a pin without an access point, that pin's cell loses its signal
-# wires too and the router runs again. If it stops all the same, the route-free layout of the
-# first swap session stands, with its parasitics, and sign-off reports what is left.
+# Detailed route
+# detailed_route on the whole block rips up and redraws wires around every violation it meets,
+# fixed or not, which cost run 8 15 ps of setup along its worst path. eco_reroute.tcl therefore
+# routes the changed nets in a session of its own, from the DEF, with every other net held as a
+# special net, and we copy the new wires back from its database.
+#
+# Where a pin of a changed net has no access point, or violations stay, that session names the pin
+# or the nets, and we free the wires around them for the next attempt. We read the pin from that
+# session's log, since utl::teeStringEnd returned none of the router's messages in run 9. Only if
+# all attempts stop does the route-free layout of the first swap session stand, with its parasitics.
 proc keep_route_free {message} {
   puts "ECO: detailed route stopped ($message), the route-free layout stands"
   file copy -force $::build_dir/eco_swapped.odb $::build_dir/eco_route.odb
@@ -151,20 +194,159 @@ proc keep_route_free {message} {
   exit
 }
 
-for {set attempt 0} {$attempt < 3} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> blocked]} { keep_route_free $message }
-  set inst [$block findInst [string map {\\ ""} $blocked]]
-  if {$inst eq "NULL" || $attempt == 2} { keep_route_free $message }
-  puts "ECO: detailed route stopped on a pin of [$inst getName], which loses its wires"
+# Nets with a wire on M1 to M5 within a row's height of a pin
+set access_layers {M1 M2 M3 M4 M5}
+proc wires_near {iterm} {
+  set reach [expr {round(0.27 * $::microns)}]
+  set box [$iterm getBBox]
+  set x1 [expr {[$box xMin] - $reach}]
+  set y1 [expr {[$box yMin] - $reach}]
+  set x2 [expr {[$box xMax] + $reach}]
+  set y2 [expr {[$box yMax] + $reach}]
+  set decoder [odb::dbWireDecoder]
+  set found {}
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    $decoder begin $wire
+    set last {}
+    set layer ""
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH} {
+        set layer [[$decoder getLayer] getName]
+        set last {}
+        continue
+      }
+      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+      lassign [$decoder getPoint] x y
+      lassign [expr {$last eq {} ? [list $x $y] : $last}] px py
+      set last [list $x $y]
+      if {$layer ni $::access_layers} continue
+      if {max($x, $px) < $x1 || min($x, $px) > $x2 || max($y, $py) < $y1 || min($y, $py) > $y2} continue
+      lappend found [$net getName]
+      break
+    }
+  }
+  return $found
+}
+
+# The signal nets of a standard cell and every wire near its pin. An SRAM keeps its other nets.
+proc around_pin {name} {
+  regexp {^(.*)/([^/]+)$} $name -> cell pin
+  set inst [$::block findInst $cell]
+  if {$inst eq "NULL"} { keep_route_free "no cell $cell in the database" }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { keep_route_free "no pin $name in the database" }
+  set names [wires_near $iterm]
+  if {[[$inst getMaster] isBlock]} { return $names }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { lappend names [$net getName] }
   }
+  return $names
 }
+
+proc contents {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+# Clock trunks keep their wires. Their non-default rules may be numbered differently in the DEF's
+# database, and the copy back would not survive the check below.
+proc free_nets {names} {
+  set freed 0
+  foreach name $names {
+    if {[dict exists $::routed $name]} continue
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} continue
+    dict set ::routed $name $net
+    incr freed
+  }
+  return $freed
+}
+
+set routed $changed
+set attempts 3
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+  set list [open $build_dir/eco_reroute_nets.txt w]
+  puts $list [join [dict keys $routed] "\n"]
+  close $list
+  file delete $build_dir/eco_drc.rpt $build_dir/eco_reroute.odb
+  set log $build_dir/eco_reroute_$attempt.log
+  puts "ECO: attempt $attempt routes [dict size $routed] nets, log in $log"
+  set failed [catch {exec [info nameofexecutable] -exit -no_init -threads 6 flow/eco_reroute.tcl > $log 2>@1} message]
+  set text [contents $log]
+  if {$failed} {
+    set blocked [lsort -unique [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin}]]
+    if {![llength $blocked]} { keep_route_free "[string trim $message], see $log" }
+    set names {}
+    foreach pin $blocked { lappend names {*}[around_pin $pin] }
+    set freed [free_nets [lsort -unique $names]]
+    puts "ECO: [llength $blocked] pins without access point, $freed nets freed around them"
+    if {!$freed || $attempt == $attempts} { keep_route_free "pins without access point, see $log" }
+    continue
+  }
+  if {![file exists $build_dir/eco_drc.rpt] || ![file exists $build_dir/eco_reroute.odb]} {
+    error "ECO: $log left no violation report or database"
+  }
+  set report [contents $build_dir/eco_drc.rpt]
+  set markers [regexp -all -inline -line {^violation type:} $report]
+  puts "ECO: router violations [llength $markers]"
+  if {![llength $markers] || $attempt == $attempts} break
+  file copy -force $build_dir/eco_drc.rpt $build_dir/eco_drc_$attempt.rpt
+  set names [lmap {match name} [regexp -all -inline {net:(\S+)} $report] {set name}]
+  set freed [free_nets [lsort -unique $names]]
+  puts "ECO: $freed held nets named by violations freed"
+  if {!$freed} break
+}
+
+# New wires
+# A wire copied between databases keeps its layers, vias and rules only if both name them alike,
+# so each copy is decoded again and compared with its source.
+proc outline {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set items {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    lappend items $op
+    if {$op == $odb::dbWireDecoder_PATH} {
+      lappend items [[$decoder getLayer] getName] [$decoder getWireType]
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      lappend items {*}[$decoder getPoint]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend items {*}[$decoder getPoint_ext]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      lappend items [[$decoder getVia] getName]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend items [[$decoder getTechVia] getName]
+    } elseif {$op == $odb::dbWireDecoder_RULE} {
+      lappend items [[[$decoder getRule] getNonDefaultRule] getName]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      set id [$decoder getJunctionId]
+      lappend items {*}[lmap offset {0 1 2 3} {$wire getData [expr {$id + $offset}]}]
+    }
+  }
+  return $items
+}
+
+set scratch [odb::dbDatabase_create]
+odb::read_db $scratch $build_dir/eco_reroute.odb
+set routed_block [[$scratch getChip] getBlock]
+dict for {name net} $routed {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  set source [$routed_block findNet $name]
+  if {$source eq "NULL"} { error "ECO: net $name missing from the rerouted database" }
+  if {[$source getWire] eq "NULL"} continue
+  set wire [odb::dbWire_create $net]
+  $wire append [$source getWire]
+  if {[outline $wire] ne [outline [$source getWire]]} { error "ECO: the wire of $name changed on its way back" }
+}
+odb::dbDatabase_destroy $scratch
+puts "ECO: [dict size $routed] nets rerouted, [expr {[dict size $routed] - [dict size $changed]}] of them freed for access or violations"
+report_watched
+
 check_antennas
 write_db $build_dir/eco_route.odb
 
