@@ -10,6 +10,8 @@ set corner $::env(CLOCK_CORNER)
 # Paths between the clocks are single-cycle paths, so we hold the mean arrivals of their
 # registers to within the core_clk setup uncertainty of each other.
 set gap_limit 25.0
+set sram_offset 30.0
+set sram_tolerance 15.0
 
 set corner_libs [lmap lib $slow_libs { string map [list _SS_ _${corner}_] $lib }]
 source $platform_dir/liberty_suppressions.tcl
@@ -61,6 +63,16 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     lassign [summary $srams] count earliest latest
     puts [format "Clock %s %s %s: %d SRAMs, insertion %.1f to %.1f ps, %+.1f ps from the register mean" \
       $mode $corner $clock $count $earliest $latest [expr {($earliest + $latest) / 2 - $mean}]]
+
+    # The specification clocks every SRAM 30 ps after the register mean at SS, within 15 ps.
+    if {$corner eq "SS"} {
+      set low [expr {$earliest - $mean}]
+      set high [expr {$latest - $mean}]
+      set verdict [expr {$low >= $sram_offset - $sram_tolerance && $high <= $sram_offset + $sram_tolerance ? "PASS" : "FAIL"}]
+      if {$verdict eq "FAIL"} { incr failed }
+      puts [format "%s %s %s: SRAMs %+.1f to %+.1f ps from the register mean, target %+.0f +- %.0f ps" \
+        $verdict $mode $corner $low $high $sram_offset $sram_tolerance]
+    }
   }
 }
 

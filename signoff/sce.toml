@@ -80,3 +80,16 @@ from = ["cfg_rst_n"]
 to = ["u_cfg_reset.first_stage"]
 modes = ["func"]
 reason = "cfg_rst_n is asynchronous at the pin and passes the cfg_clk synchronizer"
+
+# Hand-off views, which make handoff writes from the final layout and views/ keeps
+[[rebuilt]]
+committed = "views/sce.lef"
+built = "$build/handoff/sce.lef"
+
+[[rebuilt]]
+committed = "views/sce_*.lib"
+built = "$build/handoff/sce_*.lib"
+
+[[rebuilt]]
+committed = "views/sce.*.sdc"
+built = "$build/handoff/sce.*.sdc"
