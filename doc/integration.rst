@@ -3,12 +3,12 @@ Hesdin-SCE integration notes
 
 Each ``sce`` engine is one flat ASAP7 block of 207.954 x 218.160 um that runs at 1.125 GHz and holds eight ``fakeram_256x128`` SRAMs. These notes give what the die needs to place the block, clock it, power it and time it. The engine's ports and registers are specified in the Hesdin-SCE interface specification.
 
-Every figure below names the run that made it. Run 9 is the whole sign-off of the block rebuilt from a clean checkout, recorded in the run record First full pass to GDS, section Run 9. Figures marked "run 9 hand-off" come from ``make handoff`` on run 9's final layout.
+Every figure below names the run that made it. Run 11 is the whole sign-off of the block rebuilt from a clean checkout, recorded in the run record Closure of slew, clock trees and hold, section Run 11. Figures marked "run 11 hand-off" come from ``make handoff`` on run 11's final layout. A few comparisons were made only on run 9's layout, recorded in the run record First full pass to GDS, and say so.
 
 Outline and pins
 ----------------
 
-The outline is 207.954 x 218.160 um (45,367.2 um2), with its origin at the lower left. Every signal pin sits on the edge of the outline, on M5 on the north and south edges and on M4 or M6 on the east and west edges. Buses on the east and west edges take M4 and M6 in turn. The LEF abstract gives each pin's place along its edge. The table comes from the abstract of the run 9 hand-off.
+The outline is 207.954 x 218.160 um (45,367.2 um2), with its origin at the lower left. Every signal pin sits on the edge of the outline, on M5 on the north and south edges and on M4 or M6 on the east and west edges. Buses on the east and west edges take M4 and M6 in turn. The LEF abstract gives each pin's place along its edge. The table comes from the abstract of the run 11 hand-off.
 
 ==================  =========  ======  =========
 Port                Direction  Edge    Layer
@@ -56,7 +56,7 @@ Six outputs are tied low inside the block, ``axil_bresp[0]``, ``axil_rresp[0]`` 
 Keep-out
 --------
 
-The southeast corner of the outline holds a 20 x 20 um keep-out for the die's voltage and thermal monitor. The block has no rows, cells or macros there and draws no M1 to M4 shapes, and its own rows stop 2 um further out. In run 9's final layout only VDD and VSS straps cross the keep-out, on M5, M6 and M7, and the M7 straps there are part of the block's supply pins. No signal wire of the block crosses it on any layer. The abstract therefore obstructs M1 to M4 everywhere but in the keep-out, and M5 to M7 over the whole outline.
+The southeast corner of the outline holds a 20 x 20 um keep-out for the die's voltage and thermal monitor. The block has no rows, cells or macros there and draws no M1 to M4 shapes, and its own rows stop 2 um further out. In run 9's final layout only VDD and VSS straps crossed the keep-out, on M5, M6 and M7, and the M7 straps there are part of the block's supply pins. No signal wire of the block crossed it on any layer. In run 11 the floorplan check found no cell, shape or wire of M1 to M4 there. The abstract therefore obstructs M1 to M4 everywhere but in the keep-out, and M5 to M7 over the whole outline.
 
 Clocks
 ------
@@ -115,13 +115,13 @@ The standalone constraints of the hand-off give each budget as a plain figure ag
 ========  =====  ===================  ===================
 Clock     Mode   Late arrival at SS   Early arrival at FF
 ========  =====  ===================  ===================
-core_clk  func   356.8 ps             186.6 ps
-cfg_clk   func   354.8 ps             198.8 ps
-core_clk  shift  353.6 ps             185.6 ps
-cfg_clk   shift  354.8 ps             198.8 ps
+core_clk  func   359.9 ps             194.7 ps
+cfg_clk   func   358.8 ps             201.9 ps
+core_clk  shift  363.0 ps             197.3 ps
+cfg_clk   shift  358.8 ps             201.9 ps
 ========  =====  ===================  ===================
 
-These are run 9 hand-off figures. With them the standalone constraints time setup at SS and hold at FF as the block's own constraints do. At the other corner each figure is off by the change in clock arrival between the corners, 114 to 122 ps on the minimums at SS and 130 to 143 ps on the maximums at FF. There inputs read worse and outputs better than under the block's own constraints, so the die should time setup with them at SS and hold at FF.
+These are run 11 hand-off figures. With them the standalone constraints time setup at SS and hold at FF as the block's own constraints do, which a comparison on run 9's hand-off showed to 0.05 ps on every port endpoint. At the other corner each figure is off by the change in clock arrival between the corners, which was 114 to 122 ps on the minimums at SS and 130 to 143 ps on the maximums at FF in run 9. There inputs read worse and outputs better than under the block's own constraints, so the die should time setup with them at SS and hold at FF.
 
 Power
 -----
@@ -131,12 +131,12 @@ The block's VDD and VSS pins are its M7 straps. The die's M8 and M9 grid lands o
 =========================================  ===================  ================
 Figure                                     Value                Source
 =========================================  ===================  ================
-Static IR drop on VDD, from the M7 pins    3.32 mV (0.47%)      run 9 sign-off
-Static IR drop on VSS, from the M7 pins    3.44 mV (0.49%)      run 9 sign-off
-Power on the workload, at TT               87.2 mW              run 9 sign-off
-of which the SRAMs                         45.3 mW              run 9 sign-off
-of which the clock trees                   12.8 mW              run 9 sign-off
-Leakage, at TT                             1.1 mW               run 9 sign-off
+Static IR drop on VDD, from the M7 pins    4.74 mV (0.68%)      run 11 sign-off
+Static IR drop on VSS, from the M7 pins    4.94 mV (0.71%)      run 11 sign-off
+Power on the workload, at TT               87.3 mW              run 11 sign-off
+of which the SRAMs                         45.3 mW              run 11 sign-off
+of which the clock trees                   12.8 mW              run 11 sign-off
+Leakage, at TT                             1.1 mW               run 11 sign-off
 =========================================  ===================  ================
 
 The drop is static, at 0.7 V, with each SRAM taken as 2.5 mW, and its limit is 3% per rail. The die's own grid adds its drop on top of the block's. The power comes from the bench's workload run on the final netlist, 77.4 us long.
@@ -147,10 +147,10 @@ Other block figures
 ===========================  ==========================================  ================
 Figure                       Value                                       Source
 ===========================  ==========================================  ================
-``slice_cycles``             9,681 for every test slice, limit 11,000     run 9 sign-off
-SLVT share of placed cells   7.12% (5,213 of 73,254), limit 25%          run 9 sign-off
-Setup slack, SS              +6.9 ps                                     run 9 sign-off
-Hold slack, FF               +5.1 ps                                     run 9 sign-off
+``slice_cycles``             9,681 for every test slice, limit 11,000     run 11 sign-off
+SLVT share of placed cells   7.35% (5,384 of 73,281), limit 25%          run 11 sign-off
+Setup slack, SS              +10.6 ps                                    run 11 sign-off
+Hold slack, FF               +0.2 ps                                     run 11 sign-off
 ===========================  ==========================================  ================
 
 Hand-off views
@@ -179,29 +179,29 @@ The platform's extraction rules have one RC corner, so there is one SPEF, and ev
 Timing models against the block
 -------------------------------
 
-``make handoff-check`` reads the abstract, both models and a top with one ``sce`` instance in a session that knows nothing of the build, and checks every port for its pin, its direction and its arcs. It then sets every budget to zero and puts each model's port figures beside the final layout's own, timed with the same constraints as in sign-off. The table gives the worst port of each interface in run 9's hand-off. Setup and hold are those of the inputs against the clock edge at the clock port, and the clock-to-output figures are those of the outputs at 4 fF.
+``make handoff-check`` reads the abstract, both models and a top with one ``sce`` instance in a session that knows nothing of the build, and checks every port for its pin, its direction and its arcs. It then sets every budget to zero and puts each model's port figures beside the final layout's own, timed with the same constraints as in sign-off. The table gives the worst port of each interface in run 11's hand-off. Setup and hold are those of the inputs against the clock edge at the clock port, and the clock-to-output figures are those of the outputs at 4 fF.
 
 ===========  ======  ===============  ===============  ===============  ================
 Interface    Corner  Setup, ps        Hold, ps         Late output, ps  Early output, ps
                      model / block    model / block    model / block    model / block
 ===========  ======  ===============  ===============  ===============  ================
-Stream       SS      46.7 / 76.6      203.7 / 251.1    590.4 / 646.0    589.1 / 562.6
-Challenge    SS      77.0 / 86.4      210.9 / 260.8    655.0 / 711.3    653.6 / 618.9
-Result       SS      39.2 / 41.4      201.6 / 253.6    546.9 / 600.1    446.6 / 429.0
-AXI4-Lite    SS      13.6 / 45.6      230.3 / 253.9    502.2 / 522.9    442.2 / 404.5
-Scan         SS      -116.1 / -116.5  227.6 / 276.7    594.0 / 647.1    423.2 / 405.3
-Stream       FF      -5.4 / 13.2      141.3 / 162.4    358.3 / 382.4    354.5 / 331.9
-Challenge    FF      -3.7 / 8.7       145.2 / 165.9    382.3 / 407.3    378.2 / 351.4
-Result       FF      23.9 / 34.7      131.7 / 153.6    309.4 / 331.1    262.6 / 245.6
-AXI4-Lite    FF      -42.9 / -25.0    165.7 / 179.4    299.6 / 312.6    267.9 / 245.5
-Scan         FF      -89.7 / -80.8    149.9 / 170.4    350.2 / 373.3    257.6 / 241.2
+Stream       SS      6.2 / 45.5       229.7 / 254.5    651.0 / 679.5    644.4 / 589.5
+Challenge    SS      23.8 / 55.5      246.2 / 268.1    625.0 / 652.7    621.7 / 565.4
+Result       SS      -10.0 / 20.1     228.4 / 252.3    589.6 / 616.5    459.7 / 415.1
+AXI4-Lite    SS      58.3 / 92.5      243.9 / 267.7    510.4 / 531.3    451.7 / 412.7
+Scan         SS      -160.3 / -136.5  272.8 / 295.2    620.6 / 648.6    477.9 / 433.2
+Stream       FF      -15.5 / 6.2      163.9 / 178.7    387.7 / 405.1    384.8 / 352.4
+Challenge    FF      -32.3 / -14.5    168.1 / 180.9    361.7 / 377.4    356.8 / 326.2
+Result       FF      -5.8 / 13.3      146.7 / 160.9    332.7 / 347.4    273.1 / 247.7
+AXI4-Lite    FF      -24.7 / -5.8     173.1 / 187.2    299.2 / 312.0    275.2 / 251.6
+Scan         FF      -118.5 / -105.1  172.1 / 185.7    363.6 / 379.4    282.8 / 257.1
 ===========  ======  ===============  ===============  ===============  ================
 
-The models read the block better than it is on nearly every port. Only the setup of the stream, challenge and scan data inputs at SS comes out up to 2.8 ps worse in the models. Port by port, they give input setup up to 32.0 ps and input hold up to 55.5 ps short at SS, and 18.5 ps and 25.3 ps at FF. They give the latest output up to 56.3 ps early and the earliest output up to 41.5 ps late at SS, and 25.0 ps and 26.8 ps at FF. Three things make the gap.
+The models read the block better than it is on every port. Port by port, they give input setup 21.6 to 39.3 ps and input hold 20.1 to 25.5 ps short at SS, and 12.7 to 21.7 ps and 12.8 to 16.4 ps at FF. They give the latest output 19.0 to 28.5 ps early and the earliest output 39.1 to 56.3 ps late at SS, and 11.9 to 17.4 ps and 23.3 to 32.4 ps at FF. Three things make the gap.
 
 - The block's side has a BUFx4 driving every input, the clock ports too, and the models have none. The die's own drivers take that place in its timing run.
-- The models carry none of the 5% derates of the constraints. With the drivers and the derates left out of the block's side as well (``make handoff-check VIEW_PLAIN=1``), every input figure of the models equals the block's to 0.1 ps.
-- Each output has one clock-to-output arc, from the late paths, and the die's hold check reads that arc too. Even without drivers and derates the block's earliest output comes 23 to 36 ps before the arc at SS and 13 to 19 ps before it at FF.
+- The models carry none of the 5% derates of the constraints. With the drivers and the derates left out of the block's side as well (``make handoff-check VIEW_PLAIN=1``), every input figure of the models equalled the block's to 0.1 ps in run 9's hand-off. That comparison was not repeated for run 11.
+- Each output has one clock-to-output arc, from the late paths, and the die's hold check reads that arc too. Even without drivers and derates the block's earliest output came 23 to 36 ps before the arc at SS and 13 to 19 ps before it at FF in run 9's hand-off.
 
 Until the models carry the derates and an early arc, the die keeps the gaps above as margin on the paths to and from the block, or times those paths with the block's own figures. The reset pins have setup arcs in the models, while the block bounds them by a maximum delay of one core period with no hold check.
 
@@ -223,11 +223,11 @@ Instance                                x, um      y, um      Orientation
 ``g_bank[7].u_bank.u_sram.u_macro``     32.800     1.080      MX
 ======================================  =========  =========  ===========
 
-The coordinates are the lower left corner of each placed outline in run 9's final layout.
+The coordinates are the lower left corner of each placed outline in run 11's final layout, the same as in run 9, since the floorplan places the SRAMs.
 
 Estimates on the typical-only SRAM view
 ---------------------------------------
 
 The SRAM has only a typical timing and power view. The block's constraints derate its delays by 10% both ways at every corner, so every timing figure of a path that starts or ends at an SRAM is an estimate. The SRAM share of the power, 45.3 of the 87.2 mW, comes from the same view, and the IR drop takes each SRAM as 2.5 mW rather than a measured figure. The SRAMs' clock arrival above is an estimate too, since the load of the SRAM's clock pin comes from that view.
 
-No port path of run 9's final layout reaches an SRAM, since every port goes straight to or from a register at its edge. The models' port figures, the port budgets and the port-register skew are therefore not estimates. Nor are the two slacks under Other block figures. The worst setup path runs from ``u_sequencer.extension_mode[0]`` to a lane's multiplicand register, and the worst hold path at FF from one bank read register to another.
+No port path reaches an SRAM, since every port goes straight to or from a register at its edge. The models' port figures, the port budgets and the port-register skew are therefore not estimates. Nor are the two slacks under Other block figures. The worst setup path runs from ``u_sequencer.extension_mode[0]`` to a lane's multiplicand register, and the worst hold path at FF from one bank read register to another.

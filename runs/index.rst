@@ -15,6 +15,8 @@ Run   RTL and flow                 Stage reached     WNS (ps)  TNS (ps)   Hold  
 7     run 6, routed, no ECO        GDS               -9.4      -9.4       -5.7      0         0      21,536       full_pass.rst
 8     clean rebuild, 7f243cd       GDS, sign-off     -27.7     -297       -1.7      0         0      21,742       full_pass.rst
 9     RTL of 80161e2, df5ca02      GDS, sign-off     +6.9      0          +5.1      0         0      21,719       full_pass.rst
+10    run 9's RTL, new trees       global route      -1.6      -1.6       +9.8      0         -      21,900       closure.rst
+11    clean rebuild, 3484d32       GDS, sign-off     +10.6     0          +0.2      0         0      21,715       closure.rst
 ====  ===========================  ================  ========  =========  ========  ========  =====  ===========  =============================
 
-Area is the standard cells and the eight SRAMs (11,236 um2). Run 1's RTL was a snapshot taken during integration, before the lane and fold-buffer savings that landed in 82046d9. Hold is the worst hold slack at SS with ideal clocks in runs 1 to 4, which says little before the tree is built, and the worst over SS and FF with the built trees from run 5 on. Runs 7 to 9 give the whole sign-off's figures, extracted from the final layout, with the DRC count of the sign-off's deck.
+Area is the standard cells and the eight SRAMs (11,236 um2). Run 1's RTL was a snapshot taken during integration, before the lane and fold-buffer savings that landed in 82046d9. Hold is the worst hold slack at SS with ideal clocks in runs 1 to 4, which says little before the tree is built, and the worst over SS and FF with the built trees from run 5 on. Runs 7 to 9 and 11 give the whole sign-off's figures, extracted from the final layout, with the DRC count of the sign-off's deck.

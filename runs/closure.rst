@@ -1,0 +1,129 @@
+Closure of slew, clock trees and hold
+=====================================
+
+Run 9 ended in SIGNOFF OPEN on slew alone, with setup met by 6.9 ps at SS and the SRAMs clocked well after their registers. These runs took the causes apart class by class and fixed each in the stage that makes it. The RTL did not change. It is still that of 80161e2.
+
+What run 9 left
+---------------
+
+**Slew.** All 67 pins over the 320 ps limit at SS sat on two nets that repair had buffered during placement. ``net11601`` was a BUFx3 at (117, 34) um driving 47 loads, the write selects of bank 5 from ``u_sequencer.bank_bus[5]``, and 40 of those loads sat 40 um away at (156 to 162, 1 to 7) um beside the southeast SRAM pair. ``net11571`` was a BUFx10 driving 75 loads from ``u_sequencer.buffer_read_slot``, the fold buffer's read select in the middle of the core. Neither register fans out over the lanes. Reading the same pins at global route (a fresh global route of run 9's database, slow corner) and after extraction gave a median growth of 29% and a largest of 39% (205 to 285 ps on ``_071731_/B``), with run 9's own global route stage reporting 303 ps as its worst pin::
+
+    _079824_/A    320.00  418.30  -98.30 (VIOLATED)     (routed, slow corner alone)
+    _079802_/B    320.00  387.21  -67.21 (VIOLATED)
+
+**Hold buffers.** ``scripts/hold_buffers.tcl`` (``make hold-buffers``) sorts every hold buffer of a layout by the pins it protects and gives the mean clock arrival of those pins against the mean of all core_clk registers, both read late at SS. On run 9's final layout:
+
+=====================  =======  =================
+Endpoint class         Buffers  Clock offset (ps)
+=====================  =======  =================
+SRAM inputs            786      +53.6
+bank read registers    0        none
+port registers         1,005    -1.7
+scan paths             1,331    +4.9
+other                  966      -0.5
+total                  4,088
+=====================  =======  =================
+
+The SRAM inputs are the one class whose clock sits far from the mean. The port registers take theirs because the port budgets count from the mean clock arrival, so an input with no minimum delay reaches its register with only the 5% clock derate and 8 ps of uncertainty against it.
+
+**Clock trees.** Run 9's clock report read core_clk from 308.7 to 396.8 ps at SS (88.1 ps of skew) over 9,667 registers. The body was narrow, 341.6 to 377.2 ps from the first to the 99th percentile, and the skew came from its ends. The latest registers, ``u_status`` in the south arm, hung on a leaf whose parent net also fed the SRAM clock buffers of banks 4 and 5, each driving a 54 to 69 um wire, and that parent's slew had risen to 89 ps. The earliest register, one bit of lane 2's ``zero_sum``, hung straight on a trunk net. The clock pins of the SRAMs read up to 162 ps of slew, from the long wires, and the SRAMs were clocked 38 to 77 ps after the register mean. The tree builder had left the lane gates up to 87 um from their registers.
+
+Run 10, trials on the development build
+---------------------------------------
+
+Run 10 took the development build from global placement to global route with each change, and stopped where a trial failed. Its placement carries the new fanout bound of 32.
+
+The first tree with lane and bank gates moved to their registers stopped in the legalizer::
+
+    [INFO DPL-0035]  clkbuf_4_15__f_g_bank\[0\].u_bank.read_clock
+    [ERROR DPL-0036] Detailed placement failed.
+
+The bank gates already stood beside their 128 registers, so they stay now, but the same buffer failed without the move. The tree builder had put it against the edge of bank 0's SRAM, in the halo beside the channel, where there is no site, and the fence left it no free site within the legalizer's 27 um. Joining such cells to the fence as they stood gave ``DPL-0017`` on the northeast channel instead. Moved into the channel first, they legalize, and that is now part of ``legalize`` in ``flow/fences.tcl``. The SRAM clock buffers at first stood 3 um from the core's edge, beside the clock pins, and they too gave ``DPL-0017`` among the write selects there. The chain now ends 30 um along the channel.
+
+The first SRAM chains started beside the nearest leaf and took their feed from higher up the tree, which hung up to 100 um of wire on a trunk net. At the tree stage the registers' late arrivals then spread from 358.6 to 461.0 ps. Started beside the buffer that drives their feed, they add one input to the trunk and no wire, and the spread fell to 363.5 to 436.6 ps, of which the last 1% are again the ``u_status`` registers, on a leaf 55 um from its parent.
+
+The flavour tuning of the SRAM chains first made every chain R and still read the SRAMs 15 ps early. A swap drops the estimated parasitics of the swapped cell's nets, so the chain read 33 ps faster than it was. The tuning now estimates again after each round. At global route the same re-estimate left the parasitics in a state that ``repair_design`` refused::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+so global route only reports the SRAM offsets, and the tree and ECO stages tune them.
+
+At global route run 10 read setup -1.6 ps at SS (one endpoint, lane 1's multiplicand), hold +9.8 ps at FF and no overflow. Repair with the slew margin found 116 pins over 224 ps and inserted 205 buffers in 104 nets, and one pin was left within the margin.
+
+Run 11, the whole sign-off from a clean checkout
+------------------------------------------------
+
+Run 11 rebuilt the block in a fresh clone placed beside the working checkout, with the flow of f57b389, and took the ECO stage of 3ef9c66. A comment changed in ``flow/sram_clock.tcl`` while the run stood at global route, so ``make final`` ran the tree stage once more. It gave the same database, so global route did not run again. The stage times on eight threads (detailed routing keeps to six):
+
+==================  ========  ==================================================================
+Stage               Minutes   Result
+==================  ========  ==================================================================
+synthesis           3.1       65,491 cells
+global placement    12.0      fanout bound of 32 in the flow constraints
+clock trees         11.9      SRAM chains at levels 4 and 5, setup +6.6 ps, hold +3.8 ps at SS
+global route        15.2      no overflow, setup +6.0 ps, hold +10.0 ps at FF
+detailed route      51.6      0 violations after 7 iterations, 672,632 um, 25.8 GB
+ECO                 6.9       six cells one flavour slower for hold, nothing to route
+finish and GDS      3.3
+==================  ========  ==================================================================
+
+At global route, repair found 134 pins over the 224 ps slew target and inserted 229 buffers in 119 nets. Four pins stayed within the margin, up to 226.3 ps on ``_077470_/B2``::
+
+    Slew margin: 4 pins within 30% of the limit
+
+Detailed routing raised none of them over the limit, and the extracted layout had no slew or capacitance violation at either corner in the ECO stage::
+
+    ECO violations: setup 0 hold 0 slew 0 capacitance 0
+    ECO: nothing to route
+    ECO: 276 nets on the 20 worst setup paths, 0 with wire length changed by more than 1% (changed 0 freed 0 held 0)
+
+Before its swaps the ECO read hold at -4.6 ps, and six cells one flavour slower brought it to +0.2 ps in the flow's own two-corner session. Setup read +10.6 ps. The ECO's flavour tuning moved the SRAM chains on the extracted parasitics, to between +25.1 and +34.5 ps by the flow's own reading.
+
+That reading was wrong by the clock derate. The tuning compared the SRAM's late arrival with ``mean_clock_arrival``, which lies midway between the registers' early and late arrivals, and at SS the two differ by about 18 ps. The clock report compares late with late::
+
+    Clock func SS core_clk: 8 SRAMs, insertion 361.8 to 371.1 ps, +6.0 ps from the register mean
+    FAIL func SS: SRAMs +1.3 to +10.7 ps from the register mean, target +30 +- 15 ps
+
+So the SRAMs are clocked close to the register mean, and the SRAM input hold buffers fell from 786 to 103 anyway. The fix is to read the registers' late mean in ``flow/sram_clock.tcl``. It waits for the next run, since that file is an input of the tree stage.
+
+The clock report also found 14 clock pins over the 80 ps transition limit at SS::
+
+    FAIL func SS: clock slew 113.5 ps worst over 13107 tree pins at clkbuf_leaf_442_core_clk_regs/A, 14 over the 80 ps limit
+
+They are the inputs of the leaf buffers of the ``u_status`` registers at the south edge, whose parent buffer stands 55 um away, the same branch that made those registers the latest in run 9. With the limit tightened to 40 ps the report counted 601 pins over it (``CLOCK_SLEW_LIMIT=40``). Both misses stand in ``signoff/pending`` under ``clocks``.
+
+Hold buffers of the final layout, from ``scripts/hold_buffers.tcl``:
+
+=====================  ==============  ==============  =================  =================
+Endpoint class         Run 9 buffers   Run 11 buffers  Run 9 offset (ps)  Run 11 offset (ps)
+=====================  ==============  ==============  =================  =================
+SRAM inputs            786             103             +53.6              +5.4
+bank read registers    0               0               none               none
+port registers         1,005           1,009           -1.7               +1.8
+scan paths             1,331           1,242           +4.9               +5.4
+other                  966             678             -0.5               +7.9
+total                  4,088           3,032
+=====================  ==============  ==============  =================  =================
+
+The whole sign-off of run 11 ended in SIGNOFF PASS at ``sce``, in ``make signoff`` and again in ``signoff run signoff/sce.toml --release`` on the same build::
+
+    SIGNOFF PASS sce: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS sce: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The first run wrote ``runs/signoff.csv`` (``SIGNOFF_RECORD=1``), so its record check had nothing to judge, and the release run's record check passed against it. The release run's rebuilt check found the committed views in ``views/`` equal to the ones ``make handoff`` built (5 of 5). Among our own scripts the scan shift simulation (17 of 17), the four-state reset simulation (56 of 56), the assertions (10 of 10), the slice cycle count, the floorplan check (12 of 12), the SLVT share and the hand-off read-back passed. The clock report failed as described above.
+
+Before and after, at SS in func mode unless a corner is named (run 9 from its sign-off and clock report, run 11 likewise):
+
+==========================================  =====================  =====================
+Figure                                      Run 9                  Run 11
+==========================================  =====================  =====================
+setup WNS, SS / TT / FF                     +6.9 / +119.8 / +170.1  +10.6 / +130.7 / +181.1
+hold WNS, SS / TT / FF                      +23.7 / +13.2 / +5.1   +10.2 / +4.4 / +0.2
+slew pins over the limit, SS                67                     0
+placed cells                                73,254                 73,281
+hold buffers in the final layout            4,088                  3,032
+SLVT share                                  7.12%                  7.35%
+IR drop                                     0.49%                  0.71%
+power on the workload                       87.2 mW                87.3 mW
+signoff's clock skew / port-register skew   82.4 / 28.8 ps         69.4 / 44.4 ps
+==========================================  =====================  =====================

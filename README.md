@@ -2,9 +2,66 @@
 
 Hesdin-SCE is the small-field sumcheck engine of a zero-knowledge prover die. It streams in one slice of two multilinear tables (1,024 entries each over p = 2^31 - 2^27 + 1, in Montgomery form), runs the ten local rounds of a degree-two sumcheck with the quartic extension F_p[x]/(x^4 - 11) after the first challenge, and returns each round's two values and the final folded values. It is one flat ASAP7 block, `sce`, at 1.125 GHz, with four multiplier lanes, one shared Montgomery reducer and eight 256x128 SRAMs around the operand network.
 
-![Final layout of run 9: SRAM pairs in the corners, lanes red, crossbar and fold buffer orange, reducer and sum tree blue, sequencer purple, bank registers brown in the channels, stream unpacker green, AXI4-Lite registers pink, other logic grey, keep-out yellow](doc/layout.png)
+![Final layout of run 11: SRAM pairs in the corners, lanes red, crossbar and fold buffer orange, reducer and sum tree blue, sequencer purple, bank registers brown in the channels, stream unpacker green, AXI4-Lite registers pink, other logic grey, keep-out yellow](doc/layout.png)
 
-The picture shows the cells of the final layout of run 9 (`make picture PICTURE_DB=build/sce/final.odb`), with registers coloured by unit and the logic between them grey. The block is routed to GDS and meets setup and hold in both modes at SS, TT and FF. It is **not signed off**: 67 pins on two nets exceed the 320 ps slew limit at SS (see Open items).
+The picture shows the cells of the final layout of run 11 (`make picture PICTURE_DB=build/sce/final.odb`), with registers coloured by unit and the logic between them grey. Run 11 rebuilt the block from a clean checkout of 3484d32 (RTL of 80161e2) and ran the whole sign-off. `signoff` gave **SIGNOFF PASS** at `sce`, in `make signoff` and in the release run (`signoff run signoff/sce.toml --release`). The block is still **not signed off**, because one of our own sign-off scripts fails: the clock report finds 14 clock pins over the 80 ps clock transition limit at SS and the SRAMs clocked outside their target band (see Open items and `signoff/pending`).
+
+## Targets and results
+
+Every figure below comes from run 11, the whole sign-off (`SIGNOFF_RECORD=1 make signoff`) of the block rebuilt from a clean checkout placed beside the working checkout, with the RTL of 80161e2 and the flow of 3484d32 (`runs/closure.rst`). The block has one level, so its own sign-off timing is its flat timing. The SRAM's timing view is typical-only, so every timing, power and drop figure that includes an SRAM is an estimate on that view.
+
+| Target | Limit | Measured in run 11 |
+|---|---|---|
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps | 0.8889 ns, slack >= 0 | +10.6 ps, TNS 0; TT +130.7 ps, FF +181.1 ps |
+| cfg_clk (core_clk / 2) setup, 50 ps | 1.7778 ns | met, inside the SS figure above |
+| hold at SS and FF, 8 ps | slack >= 0 | SS +10.2 ps, TT +4.4 ps, FF +0.2 ps |
+| scan shift at 200 MHz | slack >= 0 | setup +2,023.8 ps at SS, +2,173.1 ps at TT, +2,237.2 ps at FF; hold as in func mode |
+| slew, capacitance, fanout | Liberty and constraints | no violation at SS, TT or FF in either mode (signoff's electrical check, 13 of 13) |
+| clock trees | signoff's clocks check; our clock report | signoff: pass, insertion 337 ps at SS, skew 69.4 ps, port-register skew 44.4 ps, clock-pin slew 19.3 ps. Clock report at SS in func mode: core_clk 338.9 to 413.7 ps (skew 74.8 ps), cfg_clk 2.2 ps before core_clk; **fails** with 14 clock pins over the 80 ps transition limit (worst 113.5 ps) and the SRAMs +1.3 to +10.7 ps from the register mean against 30 +- 15 ps |
+| router and DRC | none | 0 router violations, DRC 0 (38,582 markers in the 16 rules that stock blocks break too) |
+| LVS | pass | pass (no ASAP7 device deck, so the GDS metal was traced to the cell pins) |
+| static IR drop, SRAMs at 2.5 mW | 3% per rail | 0.71% (4.9 mV), from the M7 pins |
+| power on the workload | | 87.3 mW (SRAMs 45.3 mW, clock 12.8 mW, leakage 1.1 mW at TT) |
+| slice cycles at four lanes | 11,000 | 9,681 for every test slice, equal to the model |
+| SLVT share | 25% of cells | 7.35% (5,384 of 73,281 cells), `scripts/slvt_share.tcl` |
+| starting utilization | 46% | 45.6% at floorplan, 49.3% final |
+| outline aspect and area | 1.0 to 1.2, die area at most 45,368 um2 | 1.05, die 207.954 x 218.160 um (45,367.2 um2) |
+| keep-out, pin edges and layers, macros, scan flops, routing layers | specification | pass on the final layout, `make check-floorplan` (12 of 12) |
+| placed cells | about 73,000 planned (ceiling 100,000) | 73,281 (65,491 synthesized), with 3,032 hold buffers |
+| scan | 16 balanced chains | 16 chains of 612 and 613 flops, 1 lockup latch; the shift simulation passes every chain of the final netlist |
+| mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 80% (16 of 20) |
+| coverage | 90% lines and branches | 99.7% lines, 99.5% branches |
+
+The requirements estimate about 50,000 placed cells. Two lanes would come nearer that, but they miss the 11,000-cycle limit (`runs/first_synthesis.rst`), so the block keeps four lanes, synthesizes to 65,491 cells and places about 73,000 with scan, clock trees and hold repair. The specification gives that as the planned size.
+
+`signoff` passed 30 checks in the release run, and frozen, antenna, levels and faults had nothing to judge (antenna because the kit has no antenna rules). The hand-off views in `views/` equal the ones the run built (rebuilt, 5 of 5). Of our own scripts, the clock report failed and the rest passed: scan shift (17 of 17), four-state reset (56 of 56), assertions (10 of 10), slice cycles, floorplan (12 of 12), SLVT share and the hand-off read-back.
+
+## Release 1.0
+
+Release 1.0 is run 11's layout, built from commit 3484d32 and tagged `v1.0` where the records of that run land. No input of the flow changed after 3484d32. It contains the RTL and testbench, the constraints of both modes, the flow from synthesis to GDS with its ECO stage, the sign-off configuration, and the hand-off views below. `make signoff` builds the block and runs the whole sign-off, and `make handoff` writes every view from the final layout into `build/sce/handoff` and reads them back (`make handoff-check`). `make views` copies the committed views into `views/`. `doc/integration.rst` gives what the die needs to place, clock, power and time the block.
+
+| View | File | Where |
+|---|---|---|
+| layout, SRAMs as empty cells | `sce.gds`, `sce_merge.txt` | build only |
+| abstract | `sce.lef` | `views/` |
+| netlist of the final layout | `sce.v` | build only |
+| parasitics, one RC corner | `sce.spef` | build only |
+| timing models in func mode | `sce_SS.lib`, `sce_FF.lib` | `views/` |
+| standalone constraints | `sce.func.sdc`, `sce.shift.sdc` | `views/` |
+
+The release is not signed off: the clock report's two misses below stand open.
+
+## Open items
+
+- The clock report fails at SS. 14 clock pins are over the 80 ps transition limit, worst 113.5 ps at `clkbuf_leaf_442_core_clk_regs/A`, the input of the leaf buffers of the `u_status` registers at the south edge, whose parent buffer stands 55 um away. The tree stage needs a repeater or a split on that branch.
+- The SRAMs are clocked +1.3 to +10.7 ps after the register mean at SS, against the specification's 30 +- 15 ps. The flow's tuning read the SRAM's late arrival against the registers' midway mean, which lies about 18 ps lower at SS, so it stopped about 24 ps short. The fix reads the late mean in `flow/sram_clock.tcl`, and it needs a rebuild from the tree stage.
+- Hold at FF holds by 0.2 ps, short of the 6 ps that the die's flat timing would want inside the block. The ECO stage repairs only negative slack and reached +0.2 ps with six flavour swaps.
+- Setup at SS holds by 10.6 ps, still on the fold difference into the lanes' multiplicand registers. Duplicating the select register by lane is the next step if the margin must grow.
+- Global route left 4 pins within its 30% slew margin (up to 226 ps against the 224 ps target). None of them ended over the limit after routing.
+- The port-register skew of 44.4 ps lies just inside signoff's 5% of the core period.
+- The timing models read the block better than it is at every port (`doc/integration.rst`), since they carry no port drivers, no derates and one clock-to-output arc for each output.
+- Seven mutants survive (three of the 30, four of the 20 in control logic). None of them shows at the ports under legal inputs, as the table under "Mutant survivors" argues one by one, so no bench can catch them.
+- The SRAM has no layout in the platform, so it is an empty cell in the GDS.
 
 ## Documents
 
@@ -15,44 +72,6 @@ The picture shows the cells of the final layout of run 9 (`make picture PICTURE_
 | `doc/integration.rst` | what the die provides: clock phase and skew, divider bypass in shift, reset neighbours, power hand-off, keep-out, and the hand-off views |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
 | `runs/index.rst` | the table of flow runs and the record of each run that decided something |
-
-## Targets and results
-
-Every figure below comes from run 9, the whole sign-off (`make signoff`) of the block rebuilt from a clean checkout, with the RTL of 80161e2 and the flow as committed in df5ca02 (`runs/full_pass.rst` gives the commit of each stage). The block has one level, so its own sign-off timing is its flat timing. The SRAM's timing view is typical-only, so every timing, power and drop figure that includes an SRAM is an estimate on that view.
-
-| Target | Limit | Measured in run 9 |
-|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps | 0.8889 ns, slack >= 0 | +6.9 ps (`u_sequencer.extension_mode[0]` to lane 2's multiplicand); TT +119.8 ps, FF +170.1 ps |
-| cfg_clk (core_clk / 2) setup, 50 ps | 1.7778 ns | met, inside the SS figure above |
-| hold at SS and FF, 8 ps | slack >= 0 | SS +23.7 ps, TT +13.2 ps, FF +5.1 ps |
-| scan shift at 200 MHz | slack >= 0 | setup +2,031.7 ps at SS, hold as in func mode |
-| slew, capacitance, fanout | Liberty and constraints | **67 pins** over the 320 ps slew limit at SS (worst 365 ps), 61 at TT, 69 at FF, all on two nets; capacitance and fanout clean |
-| clock trees | signoff's clocks check; cfg_clk within 25 ps of core_clk | pass; insertion 333 ps at SS, skew 82.4 ps, port-register skew 28.8 ps, clock-pin slew 25.5 ps at TT; cfg_clk -1.4 to +13.9 ps from core_clk, SRAMs 50 to 58 ps after the registers (`scripts/clock_report.tcl`) |
-| router and DRC | none | 0 router violations, DRC 0 (38,547 markers in the 16 rules that stock blocks break too, on 93 of 462 windows) |
-| LVS | pass | pass (no ASAP7 device deck, so the GDS metal was traced to the cell pins) |
-| static IR drop, SRAMs at 2.5 mW | 3% per rail | 0.49% (3.4 mV), from the M7 pins |
-| power on the workload | | 87.2 mW (SRAMs 45.3 mW, clock 12.8 mW, leakage 1.1 mW at TT) |
-| slice cycles at four lanes | 11,000 | 9,681 for every test slice, equal to the model |
-| SLVT share | 25% of cells | 7.12% (5,213 of 73,254 cells), `scripts/slvt_share.tcl` |
-| starting utilization | 46% | 45.6% at floorplan, 49.3% final |
-| outline aspect | 1.0 to 1.2 | 1.05, die 207.954 x 218.160 um (45,367.2 um2) |
-| keep-out, pin edges and layers, macros, scan flops, routing layers | specification | pass on the final layout, `make check-floorplan` |
-| placed cells | about 50,000 (ceiling 100,000) | 73,254 (65,491 synthesized) |
-| scan | 16 balanced chains | 16 chains of 612 and 613 flops, 1 lockup latch; the shift simulation passes every chain of the final netlist |
-| mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 80% (16 of 20) |
-| coverage | 90% lines and branches | 99.7% lines, 99.5% branches |
-
-The whole sign-off of run 9 ended in SIGNOFF OPEN: 26 checks passed, electrical is open on the slew pins that stand in `signoff/pending`, and lock, frozen, antenna, rebuilt, levels, faults and record had nothing to judge (antenna because the kit has no antenna rules, record because the run wrote `runs/signoff.csv`). Our own scripts all passed.
-
-## Open items
-
-- 67 pins exceed the 320 ps slew limit at SS (worst 365 ps), on two nets that global placement buffered and detailed routing lengthened: `net11601`, a BUFx3 driving 47 loads, and `net11571`, a BUFx10 driving 75. Both drivers are SLVT already, so only new buffers help. The ECO stage placed them, but its detailed route stopped with DRT-1231 on `u_sequencer.high_select[4]`'s SE pin, also with every neighbour of a new cell re-routed, and the stage kept the layout without them. A slew margin at global route, or a router run that keeps the other wires, should close it.
-- Setup at SS holds by 6.9 ps, on the fold difference into the lanes' multiplicand registers.
-- The ECO stage's re-route moves wires of nets it never touched (run 8 lost 15 ps of setup so). It now swaps threshold flavours and leaf clock buffers first, which needs no new wire, and in run 9 that was all that took effect.
-- The SRAMs are clocked 50 to 58 ps after the mean of their registers, since each SRAM's own clock buffer stands beside a leaf buffer and drives a long wire to the SRAM's clock pin. It costs hold buffers on every SRAM input (3,600 at the tree stage).
-- Seven mutants survive (three of the 30, four of the 20 in control logic). None of them shows at the ports under legal inputs, as the table under "Mutant survivors" argues one by one, so no bench can catch them.
-- The SRAM has no layout in the platform, so it is an empty cell in the GDS.
-- The lane count stays at four although two lanes would come nearer the 50,000-cell estimate, since two lanes miss the 11,000-cycle limit (see `runs/first_synthesis.rst`).
 
 ## Mutant survivors
 
@@ -84,6 +103,6 @@ make ci
 
 It runs the model's self-test, checks that the generated test slices are current, runs the arithmetic unit benches, the testbench with the RTL's assertions compiled in, the four-state reset check, `signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on that database in both modes, and the floorplan check on it. It ends with a line of passed and failed checks.
 
-Other targets: `make flow` (through detailed placement, `build/sce/placed.odb`), `make stitch`, `make cts`, `make groute`, `make route`, `make eco`, `make final` (the back-end stages, each saving a database and rerun only when the content of its inputs changes), `make signoff` (the block from a clean checkout to GDS, then the whole sign-off and our own scripts on the final layout), `make handoff` (GDS, LEF, netlist, SPEF, SDC and timing models at SS and FF in `build/sce/handoff`, see the integration notes), `make synth`, `make check-floorplan`, `make signoff-early`, `make model`, `make cases`, `make picture`, and `make test-equiv` (the crossbar against the one frozen in 82046d9; it needs the repository's history, so CI leaves it out). `build/` may be a link to a cache folder; every result is rebuilt from the committed files. A whole rebuild to GDS took about two hours and twenty minutes on eight threads in run 9, and the sign-off and our scripts about 35 minutes more. Detailed routing and the ECO each need up to 29 GB of memory.
+Other targets: `make flow` (through detailed placement, `build/sce/placed.odb`), `make stitch`, `make cts`, `make groute`, `make route`, `make eco`, `make final` (the back-end stages, each saving a database and rerun only when the content of its inputs changes), `make signoff` (the block from a clean checkout to GDS, then the whole sign-off and our own scripts on the final layout), `make handoff` (GDS, LEF, netlist, SPEF, SDC and timing models at SS and FF in `build/sce/handoff`, then `make handoff-check`, which reads them back in a fresh session and fails on a missing pin or arc), `make views` (copies the committed views into `views/`), `make hold-buffers` (hold buffers of the final layout by endpoint class), `make synth`, `make check-floorplan`, `make signoff-early`, `make model`, `make cases`, `make picture`, and `make test-equiv` (the crossbar against the one frozen in 82046d9; it needs the repository's history, so CI leaves it out). `build/` may be a link to a cache folder; every result is rebuilt from the committed files. A whole rebuild to GDS took about an hour and fifty minutes of stage time on eight threads in run 11, and the hand-off, the sign-off and our scripts about an hour more. Detailed routing needs about 26 GB of memory, and an ECO that re-routes needed 21 GB on run 9's layout.
 
-Our own scripts in `make signoff` are the scan shift simulation on the final netlist (`tests/scan/run.sh`), the four-state reset simulation (`tests/xcheck/run.sh`), the assertion runs and the slice cycle count against the model, the floorplan check on the final layout (utilization, keep-out cells, shapes and wires, pin edges and layers, SRAM placement, scan flops, routing layers), the SLVT share (`scripts/slvt_share.tcl`) and the clock insertion and skew report (`scripts/clock_report.tcl`, one session for each mode and corner).
+Our own scripts in `make signoff` are the scan shift simulation on the final netlist (`tests/scan/run.sh`), the four-state reset simulation (`tests/xcheck/run.sh`), the assertion runs and the slice cycle count against the model, the floorplan check on the final layout (utilization, keep-out cells, shapes and wires, pin edges and layers, SRAM placement, scan flops, routing layers), the SLVT share (`scripts/slvt_share.tcl`), the clock report (`scripts/clock_report.tcl`, one session for each mode and corner: insertion, skew, the cfg_clk to core_clk gap, the SRAM offset band at SS, and the slew at every pin of both clock trees against the constraints' clock transition limit), and the hand-off read-back. `make signoff` builds the hand-off views first, since sign-off compares them with `views/`.
