@@ -63,18 +63,18 @@ Clocks
 
 core_clk runs at 1.125 GHz (888.9 ps). cfg_clk is core_clk divided by two, made by a synchronous divider on the die, and must rise with every second rising edge of core_clk. The block's constraints declare cfg_clk a generated clock of core_clk at the cfg_clk port, and every path between the two domains is timed as a single-cycle path of 888.9 ps. There is no synchronizer between them.
 
-The table gives the insertion delay from each clock port to the block's registers. The range is the latest arrival at each register's clock pin, from run 9's clock report. The mean arrival lies midway between early and late, and the port budgets count from it. The port-register skew is the largest distance of a register on a port path from that mean. The mean and the skew come from run 9's sign-off, which holds the skew to 5% of the clock's period (44.4 ps for core_clk, 88.9 ps for cfg_clk). In all of these a BUFx4 of the kit drives each clock port.
+The table gives the insertion delay from each clock port to the block's registers. The range is the latest arrival at each register's clock pin, from run 11's clock report. The mean arrival lies midway between early and late, and the port budgets count from it. The port-register skew is the largest distance of a register on a port path from that mean. The mean and the skew come from run 11's sign-off, which holds the skew to 5% of the clock's period (44.4 ps for core_clk, 88.9 ps for cfg_clk). In all of these a BUFx4 of the kit drives each clock port.
 
 ========  ======  =========  ==============  ============  ==============  =================
 Clock     Corner  Registers  Late insertion  Mean arrival  Port registers  Port-register skew
 ========  ======  =========  ==============  ============  ==============  =================
-core_clk  SS      9,667      309 to 397 ps   332.6 ps      697             28.8 ps
-core_clk  FF      9,667      189 to 249 ps   200.3 ps      697             23.1 ps
-cfg_clk   SS      139        348 to 361 ps   333.4 ps      103             6.5 ps
-cfg_clk   FF      139        221 to 230 ps   211.9 ps      103             4.4 ps
+core_clk  SS      9,667      339 to 414 ps   336.7 ps      697             44.4 ps
+core_clk  FF      9,667      210 to 274 ps   209.6 ps      697             40.9 ps
+cfg_clk   SS      139        352 to 367 ps   337.3 ps      103             7.4 ps
+cfg_clk   FF      139        224 to 234 ps   215.3 ps      103             4.9 ps
 ========  ======  =========  ==============  ============  ==============  =================
 
-The SRAMs are clocked 55.7 ps after the core_clk register mean at SS and 49.6 ps after it at FF (run 9 clock report). The cfg_clk register mean lies 1.4 ps before the core_clk mean at SS and 11.3 ps after it at FF.
+The SRAMs are clocked 6.0 ps after the core_clk register mean at SS and 13.3 ps after it at FF, reading both late (run 11 clock report), short of the 30 ps that the specification sets at SS. The cfg_clk register mean lies 2.2 ps before the core_clk mean at SS and 4.7 ps after it at FF. The latest core_clk port register, ``u_status.slice_done_taken``, sits on the latest branch of the tree, which puts the port-register skew within 0.1 ps of the 44.4 ps that sign-off allows at SS.
 
 The skew between the core_clk and cfg_clk ports must stay within 15 ps, early or late, at every corner. The block's sign-off adds those 15 ps to its setup and hold uncertainty between the two clocks in both directions. The timing models do not contain the block's internal paths between the two clocks, so the die's timing run cannot see them. The die checks the port skew instead, and a skew above 15 ps can break hold inside the block whatever the clock period.
 

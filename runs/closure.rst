@@ -114,16 +114,32 @@ The first run wrote ``runs/signoff.csv`` (``SIGNOFF_RECORD=1``), so its record c
 
 Before and after, at SS in func mode unless a corner is named (run 9 from its sign-off and clock report, run 11 likewise):
 
-==========================================  =====================  =====================
-Figure                                      Run 9                  Run 11
-==========================================  =====================  =====================
-setup WNS, SS / TT / FF                     +6.9 / +119.8 / +170.1  +10.6 / +130.7 / +181.1
-hold WNS, SS / TT / FF                      +23.7 / +13.2 / +5.1   +10.2 / +4.4 / +0.2
-slew pins over the limit, SS                67                     0
-placed cells                                73,254                 73,281
-hold buffers in the final layout            4,088                  3,032
-SLVT share                                  7.12%                  7.35%
-IR drop                                     0.49%                  0.71%
-power on the workload                       87.2 mW                87.3 mW
-signoff's clock skew / port-register skew   82.4 / 28.8 ps         69.4 / 44.4 ps
-==========================================  =====================  =====================
+=========================================  =========================  ==========================
+Figure                                     Run 9                      Run 11
+=========================================  =========================  ==========================
+setup WNS, SS / TT / FF                    +6.9 / +119.8 / +170.1 ps  +10.6 / +130.7 / +181.1 ps
+hold WNS, SS / TT / FF                     +23.7 / +13.2 / +5.1 ps    +10.2 / +4.4 / +0.2 ps
+slew pins over the limit, SS               67                         0
+placed cells                               73,254                     73,281
+hold buffers in the final layout           4,088                      3,032
+SLVT share                                 7.12%                      7.35%
+IR drop                                    0.49%                      0.71%
+power on the workload                      87.2 mW                    87.3 mW
+signoff's clock skew / port-register skew  82.4 / 28.8 ps             69.4 / 44.4 ps
+=========================================  =========================  ==========================
+
+The clock report of run 11 against run 9's, reading late arrivals at every register's clock pin:
+
+=====================  ========================  ========================
+Mode, corner           Run 9 core_clk            Run 11 core_clk
+=====================  ========================  ========================
+func, SS               308.7 to 396.8 ps (88.1)  338.9 to 413.7 ps (74.8)
+func, TT               231.3 to 301.5 ps (70.2)  257.3 to 324.1 ps (66.9)
+func, FF               188.6 to 248.9 ps (60.3)  209.5 to 273.9 ps (64.4)
+SRAMs, SS              +55.7 ps                  +6.0 ps (+1.3 to +10.7)
+SRAMs, FF              +49.6 ps                  +13.3 ps
+cfg_clk from core_clk  -1.4 to +13.9 ps          -4.4 to +4.7 ps
+clock pins over 80 ps  not checked               13 or 14 at every corner
+=====================  ========================  ========================
+
+Skew fell at SS and TT and rose at FF. It is still set by the ``u_status`` branch at the late end, 53 ps after the register mean at SS. The 50 ps aim of the specification's skew budget was not reached.

@@ -55,6 +55,7 @@ The release is not signed off: the clock report's two misses below stand open.
 
 - The clock report fails at SS. 14 clock pins are over the 80 ps transition limit, worst 113.5 ps at `clkbuf_leaf_442_core_clk_regs/A`, the input of the leaf buffers of the `u_status` registers at the south edge, whose parent buffer stands 55 um away. The tree stage needs a repeater or a split on that branch.
 - The SRAMs are clocked +1.3 to +10.7 ps after the register mean at SS, against the specification's 30 +- 15 ps. The flow's tuning read the SRAM's late arrival against the registers' midway mean, which lies about 18 ps lower at SS, so it stopped about 24 ps short. The fix reads the late mean in `flow/sram_clock.tcl`, and it needs a rebuild from the tree stage.
+- core_clk skew is 74.8 ps at SS in the clock report (69.4 ps in sign-off), above the specification's aim of 50 ps. The late end is the same `u_status` branch, 53 ps after the register mean.
 - Hold at FF holds by 0.2 ps, short of the 6 ps that the die's flat timing would want inside the block. The ECO stage repairs only negative slack and reached +0.2 ps with six flavour swaps.
 - Setup at SS holds by 10.6 ps, still on the fold difference into the lanes' multiplicand registers. Duplicating the select register by lane is the next step if the margin must grow.
 - Global route left 4 pins within its 30% slew margin (up to 226 ps against the 224 ps target). None of them ended over the limit after routing.
