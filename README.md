@@ -38,7 +38,7 @@ The requirements estimate about 50,000 placed cells. Two lanes would come nearer
 
 ## Release 1.0
 
-Release 1.0 is run 11's layout, built from commit 3484d32 and tagged `v1.0` where the records of that run land. No input of the flow changed after 3484d32. It contains the RTL and testbench, the constraints of both modes, the flow from synthesis to GDS with its ECO stage, the sign-off configuration, and the hand-off views below. `make signoff` builds the block and runs the whole sign-off, and `make handoff` writes every view from the final layout into `build/sce/handoff` and reads them back (`make handoff-check`). `make views` copies the committed views into `views/`. `doc/integration.rst` gives what the die needs to place, clock, power and time the block.
+Release 1.0 is run 11's layout, built from commit 3484d32. The commits after it record the run and change no input of the flow or of the views. It contains the RTL and testbench, the constraints of both modes, the flow from synthesis to GDS with its ECO stage, the sign-off configuration, and the hand-off views below. `make signoff` builds the block and runs the whole sign-off, and `make handoff` writes every view from the final layout into `build/sce/handoff` and reads them back (`make handoff-check`). `make views` copies the committed views into `views/`. `doc/integration.rst` gives what the die needs to place, clock, power and time the block.
 
 | View | File | Where |
 |---|---|---|
