@@ -268,13 +268,13 @@ The die delivers cfg_clk rising with every second rising edge of core_clk. The c
 Clock trees
 ~~~~~~~~~~~
 
-Each clock gets its own tree of BUFx12 buffers from the tree builder, with the clock wires estimated on M5. A buffer beside the core_clk port drives the wire to the root, so that the die's driver sees a short wire. Before the tree is built, each lane's clock gate moves to the mean position of its registers, so that the tree below the gate stays inside its lane. The bank gates already stand in their channels beside their 128 read registers. The tree builder hangs a few registers straight on a net that also feeds buffers, and those would be clocked a whole level early, so each of them moves to the nearest leaf below that net. Sinks more than 40 um from their leaf buffer get a buffer of their own beside them.
+Each clock gets its own tree of BUFx12 buffers from the tree builder, with the clock wires estimated on M5. A buffer beside the core_clk port drives the wire to the root, so that the die's driver sees a short wire. Before the tree is built, each lane's clock gate moves to the mean position of its registers, so that the tree below the gate stays inside its lane. The bank gates already stand in their channels beside their 128 read registers. The tree builder hangs a few registers straight on a net that also feeds buffers, and those would be clocked a whole level early, so each of them moves to the nearest leaf below that net. Sinks more than 40 um from their leaf buffer get a buffer of their own beside them. Where a tree net reads over 70 ps of slew at SS on the tree stage's estimate, its loads beyond half its reach come off it and get a chain of clock buffers at most 45 um apart, fed from the level of the tree that brings their registers nearest their target, and the chain's flavours then bring them within 4 ps of it. The target is the offset from the registers' late mean that the group had as built, held within 20 ps of the mean, because late captures on the lanes' operand paths are setup margin that the tree stage's repair already counts on. A net that carries a quarter of the registers or more is left alone, since it sets the mean.
 
 Paths between the two clocks are single-cycle paths, so buffers at the cfg_clk root delay it until the mean arrival of its registers matches core_clk's at SS. The port budgets count from each clock's mean arrival, and the constraints are read again once the trees are built, so that the port delays follow them.
 
 **Skew budget.** Timing uses the propagated clocks, so skew between a launch and a capture register comes straight off the path's 888.9 ps. The longest paths, from the sequencer into the lanes' operand registers, take about 806 ps at SS, and the setup uncertainty takes another 25 ps. That leaves about 58 ps, so we budget 50 ps of skew over all core_clk registers at SS. Run 9 had 82 ps, of which most came from two causes that the steps above remove: the SRAM clock wires loaded one leaf's parent net and made its registers 40 ps late, and one register hung on a trunk net and ran 45 ps early.
 
-**SRAM clock.** The SRAM's view asks for 50 ps of setup and 50 ps of hold on every input and gives 218 ps from clock to output (240 ps late and 196 ps early with its derate). If an SRAM is clocked a time d after the register mean, its input setup gains d, its input hold needs d more delay on every input path, and its read path into the bank's read register loses d. In run 9 the read path had about 470 ps of slack at SS and does not bind. The binding input is the write data to the farthest bank, which had 17 ps of setup at SS with the SRAM at the register mean. At d = 30 ps that path keeps 47 ps and the read path still keeps about 490 ps, while hold at FF asks for 88 ps of minimum delay on each SRAM input, against 113 ps at run 9's 55 ps. We therefore clock every SRAM 30 ps after the register mean at SS, within 15 ps. The SRAMs come off the clock nets before the trees are built, because the tree builder would give them a tree of their own. Each SRAM then gets a chain of clock buffers at most 45 um apart, from beside the nearest leaf buffer of ungated core_clk registers to a buffer in the channel beside its clock pin. Each chain starts beside the buffer that drives its feed, so the tree net takes one more input and no long wire. The tree stage picks the level of the tree that feeds the chain, and the tree stage and the ECO stage then change the flavour of chain buffers (SL, L or R) until each SRAM lies within 4 ps of the target on that stage's parasitics. Global route only reports the offsets. The clock report measures the SRAMs on the final layout against the 15 ps band and fails outside it.
+**SRAM clock.** The SRAM's view asks for 50 ps of setup and 50 ps of hold on every input and gives 218 ps from clock to output (240 ps late and 196 ps early with its derate). If an SRAM is clocked a time d after the register mean, its input setup gains d, its input hold needs d more delay on every input path, and its read path into the bank's read register loses d. In run 9 the read path had about 470 ps of slack at SS and does not bind. The binding input is the write data to the farthest bank, which had 17 ps of setup at SS with the SRAM at the register mean. At d = 30 ps that path keeps 47 ps and the read path still keeps about 490 ps, while hold at FF asks for 88 ps of minimum delay on each SRAM input, against 113 ps at run 9's 55 ps. We therefore clock every SRAM 30 ps after the register mean at SS, within 15 ps. Both figures are late arrivals, the SRAM's and the mean of the registers' late arrivals. The SRAMs come off the clock nets before the trees are built, because the tree builder would give them a tree of their own. Each SRAM then gets a chain of clock buffers at most 45 um apart, from beside the nearest leaf buffer of ungated core_clk registers to a buffer in the channel beside its clock pin. Each chain starts beside the buffer that drives its feed, so the tree net takes one more input and no long wire. The tree stage picks the level of the tree that feeds the chain, and the tree stage and the ECO stage then change the flavour of chain buffers (SL, L or R) until each SRAM lies within 4 ps of the target on that stage's parasitics. Global route only reports the offsets. The clock report measures the SRAMs on the final layout against the 15 ps band and fails outside it.
 
 **Clock transition.** A register's clock-to-output at SS grows with the slew of its clock edge, by about 5 ps from 20 to 40 ps and 6 ps more from 40 to 80 ps (SDFHx1, 2.9 fF load), and beyond that a clock wire starts to cost more than the buffer in front of it. Both modes' constraints hold every clock pin to 80 ps (``set_max_transition -clock_path``), a little under a tenth of the core period. The clock report reads the slew at every pin of both trees on the final layout, at every corner and mode, and fails where one is over.
 

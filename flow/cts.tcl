@@ -191,7 +191,7 @@ dict for {port found} $leaves {
 }
 
 # SRAM clocks back on the tree
-# Each SRAM is clocked 30 ps after the mean of its registers at SS (specification, "Clock trees").
+# Each SRAM is clocked 30 ps after the late mean of the registers at SS (specification, "Clock trees").
 # In run 9 one buffer beside a leaf drove a 54 to 88 um wire to each SRAM's clock pin, which gave
 # 162 ps of slew at the pin and offsets from +38 to +77 ps. Now a chain of clock buffers at most
 # 45 um apart runs from beside the nearest leaf of ungated registers to a buffer beside the clock
@@ -225,9 +225,9 @@ proc feeds_above {leaf_buffer} {
   set feeds [list [[$leaf_buffer findITerm Y] getNet]]
   set net [[$leaf_buffer findITerm A] getNet]
   while {$net ne "NULL" && [llength $feeds] < 6} {
-    lappend feeds $net
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
+    lappend feeds $net
     set input [[$driver getInst] findITerm A]
     if {$input eq "NULL"} break
     set net [$input getNet]
@@ -254,6 +254,175 @@ proc build_chain {sram name feed end_x end_y} {
   return $step
 }
 
+# Long clock nets
+# In run 11 one buffer of the tree's fifth level drove 16 leaf buffers, 14 of them 40 to 76 um away at
+# the south edge. That gave 113 ps of slew at their inputs after routing and made their 130 registers
+# 50 ps late. A repeater halfway mended the slew in a trial but left them as late, since it added a
+# stage. So the far half of any clock net that reads over 70 ps here comes off it onto a chain of
+# clock buffers like an SRAM's, fed from the level of the tree that brings its registers nearest their
+# target. A net that carries a quarter of the registers or more stays, since it sets the mean.
+# A group's target is the offset from the late mean that it had as built, brought within 20 ps of
+# the mean. Late captures on the lanes' operand paths are setup margin that the tree stage's repair
+# counts on, and a trial that pulled a lane's group to the mean lost 10 ps of setup at global route.
+# 20 ps either side keeps within the 50 ps skew budget.
+set long_net_slew 70.0
+set group_reach 20.0
+
+proc clock_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc registers_below {iterms} {
+  set found {}
+  while {[llength $iterms]} {
+    set next {}
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {$output eq "NULL"} { set output [$inst findITerm GCLK] }
+      if {$output ne "NULL" && [$output getNet] eq "NULL"} continue
+      if {$output eq "NULL"} {
+        if {[[$inst getMaster] getName] ne $::sram_master} { lappend found [clock_pin $iterm] }
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} { lappend next $load }
+      }
+    }
+    set iterms $next
+  }
+  return $found
+}
+
+proc build_group_chain {key} {
+  global groups
+  set group [dict get $groups $key]
+  foreach iterm [dict get $group loads] { $iterm disconnect }
+  foreach buffer [dict get $group buffers] {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  set feed [lindex [dict get $group feeds] [dict get $group level]]
+  lassign [[[$feed getFirstOutput] getInst] getLocation] x y
+  set net $feed
+  set buffers {}
+  set step 0
+  foreach point [chain_points $x $y [dict get $group end_x] [dict get $group end_y]] {
+    set net [new_clock_buffer clock_group_${key}_[dict get $group build]_$step {*}$point $net]
+    lappend buffers [[$net getFirstOutput] getInst]
+    incr step
+  }
+  foreach iterm [dict get $group loads] { $iterm connect $net }
+  dict set groups $key buffers $buffers
+  dict set groups $key build [expr {[dict get $group build] + 1}]
+}
+
+estimate_parasitics -placement
+sta::find_timing -full_update
+set register_count [llength [all_registers -rise_clock core_clk -clock_pins]]
+set groups {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $clock_buffer} continue
+  set source [$driver getInst]
+  lassign [$source getLocation] x y
+  set worst 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set worst [expr {max($worst, [get_property [clock_pin $iterm] slew_max])}]
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    lappend loads [list $iterm [expr {abs($load_x - $x) + abs($load_y - $y)}] $load_x $load_y]
+  }
+  if {$worst <= $long_net_slew || [llength $loads] < 2} continue
+  set reach [expr {[tcl::mathfunc::max {*}[lmap load $loads { lindex $load 1 }]] / 2.0}]
+  set far [lmap load $loads { if {[lindex $load 1] <= $reach} continue; set load }]
+  set registers [registers_below [lmap load $far { lindex $load 0 }]]
+  if {![llength $registers] || [llength $registers] * 4 >= $register_count} continue
+  set key [dict size $groups]
+  set feeds [feeds_above $source]
+  dict set groups $key [dict create \
+    loads [lmap load $far { lindex $load 0 }] registers $registers buffers {} build 0 \
+    feeds $feeds level [expr {min(1, [llength $feeds] - 1)}] tried {} \
+    end_x [expr {round([tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / double([llength $far]))}] \
+    end_y [expr {round([tcl::mathop::+ {*}[lmap load $far { lindex $load 3 }]] / double([llength $far]))}]]
+  puts [format "Long clock net %s: %.1f ps, %d of %d loads beyond %.1f um and %d registers to clock group %d" \
+    [$net getName] $worst [llength $far] [llength $loads] [expr {$reach / $dbu}] [llength $registers] $key]
+}
+set mean [register_late_mean]
+dict for {key group} $groups {
+  set offset [expr {[register_late_mean [dict get $group registers]] - $mean}]
+  dict set groups $key target [expr {max(-$group_reach, min($group_reach, $offset))}]
+  puts [format "Clock group %d: %+.1f ps from the register mean as built, target %+.1f ps" $key $offset \
+    [dict get $groups $key target]]
+  build_group_chain $key
+}
+
+# Each round moves every group that is more than 10 ps off its target one level towards it, and the
+# level that came nearest stands at the end.
+for {set round 1} {$round <= 5 && [dict size $groups]} {incr round} {
+  estimate_parasitics -placement
+  sta::find_timing -full_update
+  set mean [register_late_mean]
+  set moved 0
+  dict for {key group} $groups {
+    set level [dict get $group level]
+    set offset [expr {[register_late_mean [dict get $group registers]] - $mean}]
+    set error [expr {$offset - [dict get $group target]}]
+    dict set groups $key tried $level $error
+    puts [format "Clock group round %d: group %d at level %d, %+.1f ps from the register mean" $round $key $level $offset]
+    set next [expr {$error > 0 ? $level + 1 : $level - 1}]
+    if {abs($error) > 10 && $next >= 0 && $next < [llength [dict get $group feeds]] && ![dict exists $group tried $next]} {
+      dict set groups $key level $next
+      build_group_chain $key
+      incr moved
+    }
+  }
+  if {!$moved} break
+}
+dict for {key group} $groups {
+  set tried [dict get $group tried]
+  set best [lindex [lsort -real -index 1 [lmap {level error} $tried { list $level [expr {abs($error)}] }]] 0 0]
+  if {$best != [dict get $group level]} {
+    dict set groups $key level $best
+    build_group_chain $key
+  }
+  puts [format "Clock group %d: fed at level %d, %d buffers" $key $best [llength [dict get $groups $key buffers]]]
+}
+
+# A level moves a group by 30 to 60 ps, so the chain buffers then change flavour towards the target
+# as the SRAM chains do, one buffer a round.
+for {set round 0} {$round < 8 && [dict size $groups]} {incr round} {
+  estimate_parasitics -placement
+  sta::find_timing -full_update
+  set mean [register_late_mean]
+  set plan {}
+  dict for {key group} $groups {
+    set error [expr {[register_late_mean [dict get $group registers]] - $mean - [dict get $group target]}]
+    if {abs($error) <= $sram_tolerance} continue
+    set step [expr {$error > 0 ? -1 : 1}]
+    foreach buffer [dict get $group buffers] {
+      regexp {^(.*)_ASAP7_75t_(SL|L|R)$} [[$buffer getMaster] getName] -> cell flavour
+      set index [expr {[lsearch $chain_flavours $flavour] + $step}]
+      if {$index < 0 || $index >= [llength $chain_flavours]} continue
+      lappend plan $buffer [[ord::get_db] findMaster ${cell}_ASAP7_75t_[lindex $chain_flavours $index]]
+      break
+    }
+  }
+  if {![llength $plan]} break
+  foreach {buffer master} $plan { $buffer swapMaster $master }
+}
+estimate_parasitics -placement
+sta::find_timing -full_update
+set mean [register_late_mean]
+dict for {key group} $groups {
+  puts [format "Clock group %d: %+.1f ps from the register mean, target %+.1f ps, buffers %s" $key \
+    [expr {[register_late_mean [dict get $group registers]] - $mean}] [dict get $group target] \
+    [lmap buffer [dict get $group buffers] { regsub {^.*_ASAP7_75t_} [[$buffer getMaster] getName] {} }]]
+}
+
 set sram_chains {}
 set index 0
 foreach sram $srams {
@@ -262,7 +431,8 @@ foreach sram $srams {
   set nearest ""
   foreach leaf [dict get $leaves $port] {
     lassign $leaf leaf_buffer x y gated
-    if {$gated} continue
+    set parent [[[[$leaf_buffer findITerm A] getNet] getFirstOutput] getInst]
+    if {$gated || [string match clock_group_* [$parent getName]]} continue
     set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
     if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $leaf_buffer $distance $x $y] }
   }
@@ -290,7 +460,8 @@ set ::clock_tree_built 1
 # level that came nearest stands at the end.
 for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
-  set mean [mean_clock_arrival core_clk slow]
+  sta::find_timing -full_update
+  set mean [register_late_mean]
   set moved 0
   foreach sram $srams {
     lassign [dict get $sram_chains [$sram getName]] index feeds level tried end_x end_y

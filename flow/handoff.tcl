@@ -1,25 +1,13 @@
 # Hand-off views of the final block, one part of them a session
 
 source flow/settings.tcl
+source flow/text.tcl
 if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 
 set view $::env(VIEW)
 set view_dir $build_dir/handoff
 set work_dir $view_dir/work
 file mkdir $work_dir
-
-proc read_text {path} {
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  return $text
-}
-
-proc write_text {path text} {
-  set channel [open $path w]
-  puts -nonewline $channel $text
-  close $channel
-}
 
 proc read_corner {corner spef} {
   set corner_libs [lmap lib $::slow_libs { string map [list _SS_ _${corner}_] $lib }]

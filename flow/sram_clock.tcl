@@ -1,6 +1,6 @@
 # SRAM clock arrival, set by the threshold flavour of each SRAM's own clock buffers
 
-# The specification's clock section sets each SRAM's clock 30 ps after the mean of the core_clk
+# The specification's clock section sets each SRAM's clock 30 ps after the late mean of the core_clk
 # registers at SS. A chain buffer of another flavour moves its SRAM by a few picoseconds with no
 # new wire, so the tree stage and the ECO stage each bring every SRAM nearer. Global route only
 # reports them, since repair_design stopped there with EST-0104 after a swap.
@@ -34,8 +34,29 @@ proc sram_clock_arrival {sram} {
   return [sta::time_sta_ui [$path arrival]]
 }
 
+# Late mean of the core_clk registers
+# The SRAM's arrival is its late one, so the registers' mean must be late too. The sign-off helper's
+# mean lies midway between early and late arrivals, 18 ps lower at SS in run 11, and the SRAMs came
+# out 6 ps after the registers where we meant 30.
+proc register_late_mean {{pins {}}} {
+  sta::find_timing
+  if {![llength $pins]} {
+    set pins [lmap pin [all_registers -rise_clock core_clk -clock_pins] {
+      if {[string match *u_macro/clk [get_full_name $pin]]} continue
+      set pin
+    }]
+  }
+  set times {}
+  foreach pin $pins {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path ne "NULL"} { lappend times [sta::time_sta_ui [$path arrival]] }
+  }
+  if {![llength $times]} { error "no core_clk register has a clock arrival" }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
 proc sram_clock_report {label} {
-  set mean [mean_clock_arrival core_clk slow]
+  set mean [register_late_mean]
   foreach sram [sram_instances] {
     puts [format "SRAM clock %s: %s %+.1f ps from the register mean, %d buffers %s" $label [$sram getName] \
       [expr {[sram_clock_arrival $sram] - $mean}] [llength [sram_chain $sram]] \
@@ -51,7 +72,7 @@ proc tune_sram_clocks {{estimate {}}} {
   sta::find_timing -full_update
   sram_clock_report before
   for {set round 0} {$round < 8} {incr round} {
-    set mean [mean_clock_arrival core_clk slow]
+    set mean [register_late_mean]
     set plan {}
     foreach sram [sram_instances] {
       set error [expr {[sram_clock_arrival $sram] - $mean - $::sram_offset}]

@@ -6,7 +6,10 @@
 # pins and the clock trees are balanced as built.
 set flavour_order {SL L R}
 set swap_setup_margin 5
-set swap_hold_margin 2
+
+# Cells on hold paths within 8 ps turn slower where setup allows. The die's flat timing reads our
+# internal hold a few ps worse than the block alone, so we aim at 6 ps at FF and not at zero.
+set swap_hold_margin 8
 set hold_floor 10
 set setup_floor 30
 

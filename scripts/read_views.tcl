@@ -12,18 +12,7 @@ set side [expr {[info exists ::env(READ_SIDE)] ? $::env(READ_SIDE) : "views"}]
 set plain [expr {[info exists ::env(VIEW_PLAIN)] && [string is true -strict $::env(VIEW_PLAIN)]}]
 set block_name [expr {$plain ? "block_plain" : "block"}]
 
-proc read_text {path} {
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  return $text
-}
-
-proc write_text {path text} {
-  set channel [open $path w]
-  puts -nonewline $channel $text
-  close $channel
-}
+source flow/text.tcl
 
 # Whole commands of an SDC file, a command that runs over several lines as one
 proc sdc_commands {path} {
