@@ -272,7 +272,7 @@ Each clock gets its own tree of BUFx12 buffers from the tree builder, with the c
 
 Paths between the two clocks are single-cycle paths, so buffers at the cfg_clk root delay it until the mean arrival of its registers matches core_clk's at SS. The port budgets count from each clock's mean arrival, and the constraints are read again once the trees are built, so that the port delays follow them.
 
-**Skew budget.** Timing uses the propagated clocks, so skew between a launch and a capture register comes straight off the path's 888.9 ps. The longest paths, from the sequencer into the lanes' operand registers, take about 806 ps at SS, and the setup uncertainty takes another 25 ps. That leaves about 58 ps, so we budget 50 ps of skew over all core_clk registers at SS. Run 9 had 82 ps, of which most came from two causes that the steps above remove: the SRAM clock wires loaded one leaf's parent net and made its registers 40 ps late, and one register hung on a trunk net and ran 45 ps early.
+**Skew budget.** Timing uses the propagated clocks, so skew between a launch and a capture register comes straight off the path's 888.9 ps. The longest paths, from the sequencer into the lanes' operand registers, take about 806 ps at SS, and the setup uncertainty takes another 25 ps. That leaves about 58 ps, so we budget 50 ps of skew over all core_clk registers at SS. Run 9 had 82 ps, of which most came from two causes that the steps above remove: the SRAM clock wires loaded one leaf's parent net and made its registers 40 ps late, and one register hung on a trunk net and ran 45 ps early. Run 11 had 74.8 ps, set by one tree net whose buffer drove 16 leaf buffers up to 76 um away, and the long-net step above takes such nets apart.
 
 **SRAM clock.** The SRAM's view asks for 50 ps of setup and 50 ps of hold on every input and gives 218 ps from clock to output (240 ps late and 196 ps early with its derate). If an SRAM is clocked a time d after the register mean, its input setup gains d, its input hold needs d more delay on every input path, and its read path into the bank's read register loses d. In run 9 the read path had about 470 ps of slack at SS and does not bind. The binding input is the write data to the farthest bank, which had 17 ps of setup at SS with the SRAM at the register mean. At d = 30 ps that path keeps 47 ps and the read path still keeps about 490 ps, while hold at FF asks for 88 ps of minimum delay on each SRAM input, against 113 ps at run 9's 55 ps. We therefore clock every SRAM 30 ps after the register mean at SS, within 15 ps. Both figures are late arrivals, the SRAM's and the mean of the registers' late arrivals. The SRAMs come off the clock nets before the trees are built, because the tree builder would give them a tree of their own. Each SRAM then gets a chain of clock buffers at most 45 um apart, from beside the nearest leaf buffer of ungated core_clk registers to a buffer in the channel beside its clock pin. Each chain starts beside the buffer that drives its feed, so the tree net takes one more input and no long wire. The tree stage picks the level of the tree that feeds the chain, and the tree stage and the ECO stage then change the flavour of chain buffers (SL, L or R) until each SRAM lies within 4 ps of the target on that stage's parasitics. Global route only reports the offsets. The clock report measures the SRAMs on the final layout against the 15 ps band and fails outside it.
 

@@ -66,6 +66,11 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	BUILD_DIR=$(BUILD) $(ROUTER_ALLOCATOR) $(TIMED) -o $(LOGS)/eco.time $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 \
 	  || { tail -20 $(LOGS)/eco.log; exit 1; }
 	grep -E "^ECO|^(tns|wns|worst slack)" $(LOGS)/eco.log
+	if grep -q "^ECO: round 1 leaves violations" $(LOGS)/eco.log; then \
+	  BUILD_DIR=$(BUILD) ECO_ROUND=2 $(ROUTER_ALLOCATOR) $(TIMED) -o $(LOGS)/eco_round_2.time $(OPENROAD) flow/eco.tcl \
+	    > $(LOGS)/eco_round_2.log 2>&1 || { tail -20 $(LOGS)/eco_round_2.log; exit 1; }; \
+	  grep -E "^ECO|^(tns|wns|worst slack)" $(LOGS)/eco_round_2.log; \
+	fi
 	BUILD_DIR=$(BUILD) SWAP_INPUT=eco_route.odb SWAP_PARASITICS=eco.spef SWAP_OUTPUT=eco.odb \
 	  $(TIMED) -o $(LOGS)/eco_swap.time $(OPENROAD) flow/eco_swap.tcl > $(LOGS)/eco_swap.log 2>&1 \
 	  || { tail -20 $(LOGS)/eco_swap.log; exit 1; }

@@ -5,8 +5,13 @@ source flow/fences.tcl
 source flow/stage.tcl
 if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 
-# The first swap session has tried what needs no new wire.
-open_stage eco_swapped.odb {slow fast}
+# The first swap session has tried what needs no new wire. A second round starts from the first
+# round's database and extraction.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set round_input [expr {$round == 1 ? "eco_swapped.odb" : "eco_round_[expr {$round - 1}].odb"}]
+set round_parasitics [expr {$round == 1 ? "routed.spef" : "eco_round_[expr {$round - 1}].spef"}]
+puts "ECO: round $round from $round_input"
+open_stage $round_input {slow fast}
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 
@@ -36,7 +41,7 @@ proc violations {} {
   return [tcl::mathop::+ {*}[dict values $found]]
 }
 
-read_parasitics $build_dir/routed.spef
+read_parasitics $build_dir/$round_parasitics
 report_tns
 report_wns
 report_worst_slack -min
@@ -105,7 +110,7 @@ if {![violations]} {
   puts "ECO: nothing to route"
   report_watched
   write_db $build_dir/eco_route.odb
-  file copy -force $build_dir/routed.spef $build_dir/eco.spef
+  file copy -force $build_dir/$round_parasitics $build_dir/eco.spef
   exit
 }
 
@@ -189,8 +194,8 @@ write_guides $build_dir/eco_patch.guide
 # all attempts stop does the route-free layout of the first swap session stand, with its parasitics.
 proc keep_route_free {message} {
   puts "ECO: detailed route stopped ($message), the route-free layout stands"
-  file copy -force $::build_dir/eco_swapped.odb $::build_dir/eco_route.odb
-  file copy -force $::build_dir/routed.spef $::build_dir/eco.spef
+  file copy -force $::build_dir/$::round_input $::build_dir/eco_route.odb
+  file copy -force $::build_dir/$::round_parasitics $::build_dir/eco.spef
   exit
 }
 
@@ -357,4 +362,14 @@ read_parasitics $build_dir/eco.spef
 report_tns
 report_wns
 report_worst_slack -min
-violations
+
+# Second round
+# A round repairs on the routed parasitics, with estimates for the nets it changes. In run 12 the
+# first round's re-route made a hold path into an SRAM 20 ps faster than repair had estimated, and
+# hold ended at -18 ps. So a round that leaves a violation hands its database and extraction to one
+# more round, which the make file starts in a session of its own.
+if {[violations] && $round < 2} {
+  file copy -force $build_dir/eco_route.odb $build_dir/eco_round_$round.odb
+  file copy -force $build_dir/eco.spef $build_dir/eco_round_$round.spef
+  puts "ECO: round $round leaves violations"
+}
