@@ -167,10 +167,14 @@ foreach inst [$block getInsts] {
     dict set changed [$net getName] $net
   }
 }
+# Repair can also leave a net with its pins as they were and no wire, from a move it tried and took
+# back. In run 12 three such nets stayed open, and the extraction read one path 20 ps fast. So a net
+# that joins two pins or more and has no wire is routed again too.
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] in {POWER GROUND}} continue
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [signature $net]} continue
+  set open [expr {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2}]
+  if {!$open && [dict exists $nets_before $name] && [dict get $nets_before $name] eq [signature $net]} continue
   dict set changed $name $net
 }
 dict for {name net} $changed {
@@ -350,6 +354,12 @@ dict for {name net} $routed {
 }
 odb::dbDatabase_destroy $scratch
 puts "ECO: [dict size $routed] nets rerouted, [expr {[dict size $routed] - [dict size $changed]}] of them freed for access or violations"
+set open {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { lappend open [$net getName] }
+}
+if {[llength $open]} { error "ECO: [llength $open] nets have no wire after the re-route: [lrange $open 0 9]" }
 report_watched
 
 check_antennas
