@@ -120,9 +120,9 @@ if {$blocked} {
 # after the thirteenth, and each stubborn-tile iteration took three to four minutes. We stop there,
 # and eco.tcl frees the held nets that the report names for the next attempt.
 # The session from the DEF knows no routing layers, and in run 12 it took one net up to M8, which
-# belongs to the die. So the top layer is set here.
-detailed_route -no_pin_access -droute_end_iter 12 -top_routing_layer [lindex [split $signal_layers -] end] \
-  -output_drc $build_dir/eco_drc.rpt -verbose 1
+# belongs to the die. So the layers are set here.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -no_pin_access -droute_end_iter 12 -output_drc $build_dir/eco_drc.rpt -verbose 1
 
 # Only the routed nets go back.
 foreach net $held { $net destroySWires }
