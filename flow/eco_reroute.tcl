@@ -119,9 +119,16 @@ if {$blocked} {
 # With the other wires held, run 9's changes left 530 violations after the first iteration and 12
 # after the thirteenth, and each stubborn-tile iteration took three to four minutes. We stop there,
 # and eco.tcl frees the held nets that the report names for the next attempt.
-# The session from the DEF knows no routing layers, and in run 12 it took one net up to M8, which
-# belongs to the die. So the layers are set here.
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# In run 12 this session took one net up to M8, which belongs to the die, with set_routing_layers
+# given or not. An obstruction over the whole die on each layer above the signal layers keeps the
+# router off them, and it stays in this session only.
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set top_level [[$tech findLayer [lindex [split $signal_layers -] end]] getRoutingLevel]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] <= $top_level} continue
+  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
 detailed_route -no_pin_access -droute_end_iter 12 -output_drc $build_dir/eco_drc.rpt -verbose 1
 
 # Only the routed nets go back.
