@@ -93,6 +93,22 @@ close $source
 close $target
 read_guides $build_dir/eco_reroute.guide
 
+# In run 12 this session took one net up to M8, which belongs to the die, with set_routing_layers
+# given and with whole-die obstructions, which the router did not read. A special net with one
+# shape over the whole die on each layer above the signal layers keeps it off them, as the held
+# nets keep it off their wires. It lives in this session only, and it comes before pin access, which
+# is where the router reads the design.
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set top_level [[$tech findLayer [lindex [split $signal_layers -] end]] getRoutingLevel]
+set keepout [odb::dbNet_create $block eco_layer_keepout]
+$keepout setSpecial
+set keepout_wire [odb::dbSWire_create $keepout ROUTED]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] <= $top_level} continue
+  odb::dbSBox_create $keepout_wire $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax] NONE
+}
+
 # The machine is shared, so pin access and routing keep to six threads whatever the command line gave.
 set_thread_count 6
 pin_access
@@ -119,17 +135,8 @@ if {$blocked} {
 # With the other wires held, run 9's changes left 530 violations after the first iteration and 12
 # after the thirteenth, and each stubborn-tile iteration took three to four minutes. We stop there,
 # and eco.tcl frees the held nets that the report names for the next attempt.
-# In run 12 this session took one net up to M8, which belongs to the die, with set_routing_layers
-# given or not. An obstruction over the whole die on each layer above the signal layers keeps the
-# router off them, and it stays in this session only.
-set tech [ord::get_db_tech]
-set die [$block getDieArea]
-set top_level [[$tech findLayer [lindex [split $signal_layers -] end]] getRoutingLevel]
-foreach layer [$tech getLayers] {
-  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] <= $top_level} continue
-  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
-}
 detailed_route -no_pin_access -droute_end_iter 12 -output_drc $build_dir/eco_drc.rpt -verbose 1
+odb::dbNet_destroy $keepout
 
 # Only the routed nets go back.
 foreach net $held { $net destroySWires }
