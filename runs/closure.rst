@@ -143,3 +143,103 @@ clock pins over 80 ps  not checked               13 or 14 at every corner
 =====================  ========================  ========================
 
 Skew fell at SS and TT and rose at FF. It is still set by the ``u_status`` branch at the late end, 53 ps after the register mean at SS. The 50 ps aim of the specification's skew budget was not reached.
+
+Run 12, the clock report's two misses
+-------------------------------------
+
+Run 11's clock report failed on clock slew and on the SRAM offset. Both come from the tree stage, so run 12 first tried each fix on the tree stage of the development build, from run 11's stitched database, and judged it on the stage's own estimate (clock wires on M5) and at global route.
+
+**Slew and the late branch.** Read on run 11's final layout, the 14 pins over 80 ps were all loads of one net, ``clknet_5_5__leaf_core_clk_regs``. Its BUFx12 drove 16 leaf buffers, 14 of them 40 to 76 um away at the south edge, and the 130 registers below those leaves were the latest of the block, 50 ps after the mean. The tree stage's estimate already showed the net at 131.6 ps, so the stage can see it. Three ways to mend it were tried on run 11's tree database:
+
+==============================================  ==============================  ==========================================
+Trial                                           Worst slew on the net           Registers below the far leaves
+==============================================  ==============================  ==========================================
+as built (run 11)                               131.6 ps                        436 ps, +56 ps from the mean
+buffer beside the driver, fed from its input    116.8 ps                        as late
+buffer at the far leaves, fed from the net      43 ps                           438 ps, as late, since it adds a stage
+chain fed from higher up the tree (run 12)      under 70 ps                     set to a target, see below
+==============================================  ==============================  ==========================================
+
+So the tree stage now takes the far half of any tree net that reads over 70 ps, puts it on a chain of clock buffers at most 45 um apart like an SRAM's, and picks the level of the tree that feeds the chain so that the group's registers land nearest a target. The chain's flavours then bring the group within 4 ps of it. Two nets qualified, the one above (14 leaf buffers, 139 registers) and lane 2's ``clknet_3_4_0`` (10 leaf buffers, 68 registers, 74.5 ps).
+
+The first target was the register mean. Both groups reached it (+0.1 and +0.9 ps), but setup at global route fell from +6.5 ps to -4.1 ps, on lane 2's ``multiplicand[24]``, which is clocked through lane 2's new chain. Late captures on the lanes' operand paths are setup margin that the tree stage's repair had counted on. The target is now the offset that the group had as built, held within 20 ps of the mean, which keeps the 50 ps skew budget. Lane 2's group (+22.4 ps as built) went to +18.9 ps and the south group (+48.0 ps) to +23.5 ps, and global route then gave setup +8.2 ps and hold +9.8 ps.
+
+**SRAM offset.** ``flow/sram_clock.tcl`` now reads the registers' late mean, as the clock report does. The tree stage put the eight SRAMs between +27.6 and +33.3 ps on its estimate. The tree stage's hold repair then inserted 734 buffers, against 7 in run 11. We did not sort those by endpoint. In the final layout the SRAM inputs carry 199 hold buffers, against 103 in run 11 (see the table below).
+
+On the tree stage's estimate, the development build's core_clk registers spread from 358.6 to 406.8 ps (48.2 ps), against 363.5 to 436.6 ps (73.1 ps) for run 11's tree.
+
+**The whole run.** Run 12 rebuilt the block in a fresh clone of 792523a placed beside the working checkout. Through global route it matched the trials: the same two clock groups and SRAM offsets, setup +10.6 ps and hold +10.0 ps at global route, 25 pins within the 30% slew margin (worst 241.8 ps against the 224 ps target, all on one net). Detailed routing ended with 0 violations, and the first swap session read setup +19.2 ps and hold -0.3 ps at FF, with no cell left that could turn slower.
+
+The ECO then repaired hold and re-routed 335 nets with 0 router violations, but the extraction after it read hold at -18.2 ps at FF, into bank 1's SRAM from ``u_sequencer.write_bus1[98]``. On that path the inverter ``_078936_`` drove 24.6 fF before the ECO and 2.0 fF after it, its pins' load alone. Three nets, ``_005095_``, ``_005097_`` and the inverter's output, had no wire at all after the ECO, although their pins had not changed and the changed-net list did not name them. The routed database had every net of two pins or more wired. We did not find which repair step left them so. The stage had copied back only the wires of the nets it named, and it had no check for an open net.
+
+Two changes followed (ac316b4 and d3bab23). A net that joins two pins or more and has no wire now joins the changed nets, and the stage fails if any such net is left after the copy-back. A round that ends with a violation also hands its database and extraction to a second round, since the re-route can still move a path by more than repair estimated. The clone took both by ``git pull``, which left every stage before the ECO as it was, since none of their inputs changed, and ran the ECO and the later stages again. The ECO then routed 338 nets with 0 router violations, every net was wired, and hold read +9.1 ps in the flow's two-corner session, so no second round was needed.
+
+The hand-off then stopped on the abstract, which covered M8. The re-route session reads the DEF and had no routing layers set, and it had taken one net, ``_030452_``, up to M8, where the die's grid runs. The routed database had no wire above M7. Two attempts to keep it off M8 followed. The router refused ``-top_routing_layer`` (DRT-0510), and the stage fell back to the route-free layout, as it should when its re-route stops (9a8bdd3). With ``set_routing_layers`` (9fa0faf) the session routed cleanly but still took ``_030452_`` up to M8. Whole-die obstructions on M8 and above changed nothing either (246a2be), since the session made them after pin access, where the router reads the design, and its region query held no M8 shape. The session now makes a special net with one whole-die shape on each layer above M7 before pin access (337060b). A trial of that session on the same net list routed with 0 violations and left no wire above M7. The clone then ran the ECO once more.
+
+The last ECO routed 338 nets with 0 router violations and no wire above M7, hold read +9.1 ps and setup +19.2 ps in the flow's two-corner session, and ``make signoff`` then ran on the clone at 337060b (``SIGNOFF_RECORD=1``). The stage times on eight threads (detailed routing keeps to six), from the clone's logs:
+
+==================  ========  ==================================================================
+Stage               Minutes   Result
+==================  ========  ==================================================================
+synthesis           2.6       65,491 cells
+global placement    10.0
+clock trees         11.2      two clock groups, SRAMs +27.6 to +33.3 ps on the stage's estimate
+global route        15.0      no overflow, setup +10.6 ps, hold +10.0 ps, 25 pins in the margin
+detailed route      57.2      0 violations, 25.8 GB
+ECO                 about 30  167 new cells, 338 nets re-routed in two attempts
+==================  ========  ==================================================================
+
+The whole sign-off ended in SIGNOFF FAIL::
+
+    SIGNOFF FAIL sce (not signed off): 26 passed; failed: routing, drc, rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+Rebuilt failed because ``views/`` still held run 11's views, and run 12's are committed since. We did not run the sign-off again to show that check passing. Routing found 28 corner-spacing violations, 11 on M2 and 17 on M3, and the DRC deck 9 markers of M2.S.6 and M3.S.6 (corner-to-corner spacing of 20 nm). Each of the 28 pairs holds one net that the ECO re-routed and one that the re-route held as special shapes, so the router seems not to space its new wires from special shapes by the corner rule, and its own count of 0 violations did not see them. The four DRC markers that the report places lie at four of the 28. Run 11, whose ECO routed nothing, had none. Both misses stand in ``signoff/pending`` under ``routing`` and ``drc``, with no fix tried yet.
+
+Our own scripts passed: scan shift (17 of 17), four-state reset (56 of 56), assertions (10 of 10), slice cycles (9,681, equal to the model), floorplan (12 of 12), SLVT share (7.30%), the hand-off read-back, and the clock report at every mode and corner. We ran the SLVT share, the floorplan check and the clock report by hand on the same layout while ``make signoff`` ran them in turn, and the figures here come from those runs.
+
+The clock report of run 12 against run 11's, reading late arrivals at every register's clock pin:
+
+=====================  ========================  ========================
+Mode, corner           Run 11 core_clk           Run 12 core_clk
+=====================  ========================  ========================
+func, SS               338.9 to 413.7 ps (74.8)  334.4 to 381.9 ps (47.5)
+func, TT               257.3 to 324.1 ps (66.9)  252.6 to 292.5 ps (40.0)
+func, FF               209.5 to 273.9 ps (64.4)  205.5 to 241.1 ps (35.5)
+SRAMs, SS              +6.0 ps (+1.3 to +10.7)   +32.1 ps (+29.8 to +34.4)
+SRAMs, FF              +13.3 ps                  +27.4 ps
+cfg_clk from core_clk  -4.4 to +4.7 ps           +0.6 to +8.9 ps
+worst tree slew, SS    113.5 ps, 14 pins over    71.5 ps, none over
+=====================  ========================  ========================
+
+Before and after, at SS in func mode unless a corner is named (sign-off figures):
+
+=========================================  ==========================  ==========================
+Figure                                     Run 11                      Run 12
+=========================================  ==========================  ==========================
+setup WNS, SS / TT / FF                    +10.6 / +130.7 / +181.1 ps  +21.4 / +133.3 / +184.3 ps
+hold WNS, SS / TT / FF                     +10.2 / +4.4 / +0.2 ps      +26.0 / +14.8 / +9.1 ps
+slew pins over the limit, SS               0                           0
+placed cells                               73,281                      73,526
+hold buffers in the final layout           3,032                       3,265
+SLVT share                                 7.35%                       7.30%
+IR drop                                    0.71%                       0.66%
+power on the workload                      87.3 mW                     87.2 mW
+signoff's clock skew / port-register skew  69.4 / 44.4 ps              54.9 / 20.1 ps
+insertion at SS                            337 ps                      338 ps
+DRC markers / routing violations           0 / 0                       9 / 28
+=========================================  ==========================  ==========================
+
+Hold buffers of the final layout, from ``scripts/hold_buffers.tcl``:
+
+=====================  ==============  ==============  ==================  ==================
+Endpoint class         Run 11 buffers  Run 12 buffers  Run 11 offset (ps)  Run 12 offset (ps)
+=====================  ==============  ==============  ==================  ==================
+SRAM inputs            103             199             +5.4                +29.7
+bank read registers    0               0               none                none
+port registers         1,009           1,122           +1.8                -3.7
+scan paths             1,242           1,280           +5.4                +3.8
+other                  678             664             +7.9                +0.3
+total                  3,032           3,265
+=====================  ==============  ==============  ==================  ==================
+
+The clock report's two misses of run 11 are closed, skew at SS is within the 50 ps aim, and hold at FF is above 6 ps. The layout is not signed off, because the ECO's re-route broke corner spacing.

@@ -2,43 +2,43 @@
 
 Hesdin-SCE is the small-field sumcheck engine of a zero-knowledge prover die. It streams in one slice of two multilinear tables (1,024 entries each over p = 2^31 - 2^27 + 1, in Montgomery form), runs the ten local rounds of a degree-two sumcheck with the quartic extension F_p[x]/(x^4 - 11) after the first challenge, and returns each round's two values and the final folded values. It is one flat ASAP7 block, `sce`, at 1.125 GHz, with four multiplier lanes, one shared Montgomery reducer and eight 256x128 SRAMs around the operand network.
 
-![Final layout of run 11: SRAM pairs in the corners, lanes red, crossbar and fold buffer orange, reducer and sum tree blue, sequencer purple, bank registers brown in the channels, stream unpacker green, AXI4-Lite registers pink, other logic grey, keep-out yellow](doc/layout.png)
+![Final layout of run 12: SRAM pairs in the corners, lanes red, crossbar and fold buffer orange, reducer and sum tree blue, sequencer purple, bank registers brown in the channels, stream unpacker green, AXI4-Lite registers pink, other logic grey, keep-out yellow](doc/layout.png)
 
-The picture shows the cells of the final layout of run 11 (`make picture PICTURE_DB=build/sce/final.odb`), with registers coloured by unit and the logic between them grey. Run 11 rebuilt the block from a clean checkout of 3484d32 (RTL of 80161e2) and ran the whole sign-off. `signoff` gave **SIGNOFF PASS** at `sce`, in `make signoff` and in the release run (`signoff run signoff/sce.toml --release`). The block is still **not signed off**, because one of our own sign-off scripts fails: the clock report finds 14 clock pins over the 80 ps clock transition limit at SS and the SRAMs clocked outside their target band (see Open items and `signoff/pending`).
+The picture shows the cells of the final layout of run 12 (`make picture PICTURE_DB=build/sce/final.odb`), with registers coloured by unit and the logic between them grey. Run 12 rebuilt the block from a clean checkout (RTL of 80161e2, flow of 337060b) and ran the whole sign-off. `signoff` gave **SIGNOFF FAIL** at `sce` on three checks. Routing and DRC failed on corner spacing between the wires that the ECO stage re-routed and the wires it held (28 corner-spacing violations, 9 DRC markers), and rebuilt failed because `views/` still held run 11's views when the run compared them. Both layout misses stand in `signoff/pending`, and run 12's views are now committed. Every other check passed, with setup +21.4 ps and hold +9.1 ps at FF, and our own clock report now passes at every corner in both modes. The block is **not signed off**. Release 1.0 (run 11) remains the last layout with a clean DRC.
 
 ## Targets and results
 
-Every figure below comes from run 11, the whole sign-off (`SIGNOFF_RECORD=1 make signoff`) of the block rebuilt from a clean checkout placed beside the working checkout, with the RTL of 80161e2 and the flow of 3484d32 (`runs/closure.rst`). The block has one level, so its own sign-off timing is its flat timing. The SRAM's timing view is typical-only, so every timing, power and drop figure that includes an SRAM is an estimate on that view.
+Every figure below comes from run 12, the whole sign-off (`SIGNOFF_RECORD=1 make signoff`) of the block rebuilt from a clean checkout placed beside the working checkout, with the RTL of 80161e2 and the flow of 337060b (`runs/closure.rst`). The block has one level, so its own sign-off timing is its flat timing. The SRAM's timing view is typical-only, so every timing, power and drop figure that includes an SRAM is an estimate on that view.
 
-| Target | Limit | Measured in run 11 |
+| Target | Limit | Measured in run 12 |
 |---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps | 0.8889 ns, slack >= 0 | +10.6 ps, TNS 0; TT +130.7 ps, FF +181.1 ps |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps | 0.8889 ns, slack >= 0 | +21.4 ps, TNS 0; TT +133.3 ps, FF +184.3 ps |
 | cfg_clk (core_clk / 2) setup, 50 ps | 1.7778 ns | met, inside the SS figure above |
-| hold at SS and FF, 8 ps | slack >= 0 | SS +10.2 ps, TT +4.4 ps, FF +0.2 ps |
-| scan shift at 200 MHz | slack >= 0 | setup +2,023.8 ps at SS, +2,173.1 ps at TT, +2,237.2 ps at FF; hold as in func mode |
-| slew, capacitance, fanout | Liberty and constraints | no violation at SS, TT or FF in either mode (signoff's electrical check, 13 of 13) |
-| clock trees | signoff's clocks check; our clock report | signoff: pass, insertion 337 ps at SS, skew 69.4 ps, port-register skew 44.4 ps, clock-pin slew 19.3 ps. Clock report at SS in func mode: core_clk 338.9 to 413.7 ps (skew 74.8 ps), cfg_clk 2.2 ps before core_clk; **fails** with 14 clock pins over the 80 ps transition limit (worst 113.5 ps) and the SRAMs +1.3 to +10.7 ps from the register mean against 30 +- 15 ps |
-| router and DRC | none | 0 router violations, DRC 0 (38,582 markers in the 16 rules that stock blocks break too) |
+| hold at SS and FF, 8 ps | slack >= 0 | SS +26.0 ps, TT +14.8 ps, FF +9.1 ps |
+| scan shift at 200 MHz | slack >= 0 | setup +2,022.1 ps at SS, +2,171.6 ps at TT, +2,240.4 ps at FF; hold as in func mode |
+| slew, capacitance, fanout | Liberty and constraints | no violation at SS, TT or FF in either mode (signoff's electrical check); worst slew 260.2 ps at SS against 320 ps |
+| clock trees | signoff's clocks check; our clock report | signoff: pass, insertion 338 ps at SS, skew 54.9 ps, port-register skew 20.1 ps (limit 44.4 ps), clock-pin slew 19.5 ps. Clock report at SS in func mode: core_clk 334.4 to 381.9 ps (skew 47.5 ps), cfg_clk 0.6 ps after core_clk; SRAMs +29.8 to +34.4 ps from the register mean against 30 +- 15 ps; worst clock-tree slew 71.5 ps against 80 ps |
+| router and DRC | none | **fail**: 9 DRC markers (M2.S.6 and M3.S.6, corner-to-corner spacing) and 28 corner-spacing violations in signoff's routing check, all beside nets that the ECO re-routed (38,542 stock-rule markers besides) |
 | LVS | pass | pass (no ASAP7 device deck, so the GDS metal was traced to the cell pins) |
-| static IR drop, SRAMs at 2.5 mW | 3% per rail | 0.71% (4.9 mV), from the M7 pins |
-| power on the workload | | 87.3 mW (SRAMs 45.3 mW, clock 12.8 mW, leakage 1.1 mW at TT) |
+| static IR drop, SRAMs at 2.5 mW | 3% per rail | 0.66% (4.6 mV), from the M7 pins |
+| power on the workload | | 87.2 mW (SRAMs 45.3 mW, clock 12.7 mW, leakage 1.1 mW at TT) |
 | slice cycles at four lanes | 11,000 | 9,681 for every test slice, equal to the model |
-| SLVT share | 25% of cells | 7.35% (5,384 of 73,281 cells), `scripts/slvt_share.tcl` |
+| SLVT share | 25% of cells | 7.30% (5,364 of 73,526 cells), `scripts/slvt_share.tcl` |
 | starting utilization | 46% | 45.6% at floorplan, 49.3% final |
 | outline aspect and area | 1.0 to 1.2, die area at most 45,368 um2 | 1.05, die 207.954 x 218.160 um (45,367.2 um2) |
 | keep-out, pin edges and layers, macros, scan flops, routing layers | specification | pass on the final layout, `make check-floorplan` (12 of 12) |
-| placed cells | about 73,000 planned (ceiling 100,000) | 73,281 (65,491 synthesized), with 3,032 hold buffers |
-| scan | 16 balanced chains | 16 chains of 612 and 613 flops, 1 lockup latch; the shift simulation passes every chain of the final netlist |
+| placed cells | about 73,000 planned (ceiling 100,000) | 73,526 (65,491 synthesized), with 3,265 hold buffers |
+| scan | 16 balanced chains | 16 chains of 612 and 613 flops, 1 lockup latch; the shift simulation passes every chain of the final netlist (17 of 17) |
 | mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 80% (16 of 20) |
 | coverage | 90% lines and branches | 99.7% lines, 99.5% branches |
 
 The requirements estimate about 50,000 placed cells. Two lanes would come nearer that, but they miss the 11,000-cycle limit (`runs/first_synthesis.rst`), so the block keeps four lanes, synthesizes to 65,491 cells and places about 73,000 with scan, clock trees and hold repair. The specification gives that as the planned size.
 
-`signoff` passed 30 checks in the release run, and frozen, antenna, levels and faults had nothing to judge (antenna because the kit has no antenna rules). The hand-off views in `views/` equal the ones the run built (rebuilt, 5 of 5). Of our own scripts, the clock report failed and the rest passed: scan shift (17 of 17), four-state reset (56 of 56), assertions (10 of 10), slice cycles, floorplan (12 of 12), SLVT share and the hand-off read-back.
+`signoff` passed 26 checks, failed routing, drc and rebuilt, and had nothing to judge for frozen, antenna, levels, faults and record (antenna because the kit has no antenna rules, record because the run wrote `runs/signoff.csv`). Rebuilt compared run 12's views with run 11's in `views/`, and run 12's are committed since. Of our own scripts, the scan shift (17 of 17), the four-state reset (56 of 56), the floorplan check (12 of 12), the SLVT share, the hand-off read-back and the clock report at all six modes and corners passed, the last three run by hand on the same layout while `make signoff` ran them in turn. The assertions (10 of 10) and the slice cycle count passed too.
 
 ## Release 1.0
 
-Release 1.0 is run 11's layout, built from commit 3484d32. The commits after it record the run and change no input of the flow or of the views. It contains the RTL and testbench, the constraints of both modes, the flow from synthesis to GDS with its ECO stage, the sign-off configuration, and the hand-off views below. `make signoff` builds the block and runs the whole sign-off, and `make handoff` writes every view from the final layout into `build/sce/handoff` and reads them back (`make handoff-check`). `make views` copies the committed views into `views/`. `doc/integration.rst` gives what the die needs to place, clock, power and time the block.
+Release 1.0 is run 11's layout, built from commit 3484d32, whose views that commit holds. Run 12 is not a release, since its sign-off failed on corner spacing. The views in `views/` are now run 12's, which `make handoff` builds again from this checkout. The release contains the RTL and testbench, the constraints of both modes, the flow from synthesis to GDS with its ECO stage, the sign-off configuration, and the hand-off views below. `make signoff` builds the block and runs the whole sign-off, and `make handoff` writes every view from the final layout into `build/sce/handoff` and reads them back (`make handoff-check`). `make views` copies the committed views into `views/`. `doc/integration.rst` gives what the die needs to place, clock, power and time the block.
 
 | View | File | Where |
 |---|---|---|
@@ -49,17 +49,15 @@ Release 1.0 is run 11's layout, built from commit 3484d32. The commits after it 
 | timing models in func mode | `sce_SS.lib`, `sce_FF.lib` | `views/` |
 | standalone constraints | `sce.func.sdc`, `sce.shift.sdc` | `views/` |
 
-The release is not signed off: the clock report's two misses below stand open.
+Release 1.0 is not signed off either, since run 11's clock report failed.
 
 ## Open items
 
-- The clock report fails at SS. 14 clock pins are over the 80 ps transition limit, worst 113.5 ps at `clkbuf_leaf_442_core_clk_regs/A`, the input of the leaf buffers of the `u_status` registers at the south edge, whose parent buffer stands 55 um away. The tree stage needs a repeater or a split on that branch.
-- The SRAMs are clocked +1.3 to +10.7 ps after the register mean at SS, against the specification's 30 +- 15 ps. The flow's tuning read the SRAM's late arrival against the registers' midway mean, which lies about 18 ps lower at SS, so it stopped about 24 ps short. The fix reads the late mean in `flow/sram_clock.tcl`, and it needs a rebuild from the tree stage.
-- core_clk skew is 74.8 ps at SS in the clock report (69.4 ps in sign-off), above the specification's aim of 50 ps. The late end is the same `u_status` branch, 53 ps after the register mean.
-- Hold at FF holds by 0.2 ps, short of the 6 ps that the die's flat timing would want inside the block. The ECO stage repairs only negative slack and reached +0.2 ps with six flavour swaps.
-- Setup at SS holds by 10.6 ps, still on the fold difference into the lanes' multiplicand registers. Duplicating the select register by lane is the next step if the margin must grow.
-- Global route left 4 pins within its 30% slew margin (up to 226 ps against the 224 ps target). None of them ended over the limit after routing.
-- The port-register skew of 44.4 ps lies just inside signoff's 5% of the core period.
+- Run 12's sign-off fails on corner spacing: 28 corner-spacing violations in signoff's routing check (11 on M2, 17 on M3) and 9 DRC markers of M2.S.6 and M3.S.6. Each of the 28 lies between a net that the ECO stage re-routed and a net that the re-route held as special shapes, so the router seems not to space its wires from special shapes by the corner rule. The four DRC markers that the report places lie at four of those 28. Both stand in `signoff/pending`. No fix has been tried yet. The re-route needs the held wires as regular fixed wires, or a repair of the markers afterwards.
+- Setup at SS holds by 21.4 ps, still on the fold difference into the lanes' multiplicand registers. Duplicating the select register by lane is the next step if the margin must grow.
+- Global route left 25 pins within its 30% slew margin, the worst at 241.8 ps against the 224 ps target, all on one net. None of them ended over the 320 ps limit after routing.
+- Repair in the ECO stage left three nets with their pins unchanged and no wire in run 12, and we did not find which step did it. The stage now routes such nets again and fails if any net of two pins or more is left without a wire.
+- The ECO's re-route session needs a special keep-out net to stay below M8. Neither `set_routing_layers` nor obstructions made after pin access kept the router off M8.
 - The timing models read the block better than it is at every port (`doc/integration.rst`), since they carry no port drivers, no derates and one clock-to-output arc for each output.
 - Seven mutants survive (three of the 30, four of the 20 in control logic). None of them shows at the ports under legal inputs, as the table under "Mutant survivors" argues one by one, so no bench can catch them.
 - The SRAM has no layout in the platform, so it is an empty cell in the GDS.
@@ -104,6 +102,6 @@ make ci
 
 It runs the model's self-test, checks that the generated test slices are current, runs the arithmetic unit benches, the testbench with the RTL's assertions compiled in, the four-state reset check, `signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on that database in both modes, and the floorplan check on it. It ends with a line of passed and failed checks.
 
-Other targets: `make flow` (through detailed placement, `build/sce/placed.odb`), `make stitch`, `make cts`, `make groute`, `make route`, `make eco`, `make final` (the back-end stages, each saving a database and rerun only when the content of its inputs changes), `make signoff` (the block from a clean checkout to GDS, then the whole sign-off and our own scripts on the final layout), `make handoff` (GDS, LEF, netlist, SPEF, SDC and timing models at SS and FF in `build/sce/handoff`, then `make handoff-check`, which reads them back in a fresh session and fails on a missing pin or arc), `make views` (copies the committed views into `views/`), `make hold-buffers` (hold buffers of the final layout by endpoint class), `make synth`, `make check-floorplan`, `make signoff-early`, `make model`, `make cases`, `make picture`, and `make test-equiv` (the crossbar against the one frozen in 82046d9; it needs the repository's history, so CI leaves it out). `build/` may be a link to a cache folder; every result is rebuilt from the committed files. A whole rebuild to GDS took about an hour and fifty minutes of stage time on eight threads in run 11, and the hand-off, the sign-off and our scripts about an hour more. Detailed routing needs about 26 GB of memory, and an ECO that re-routes needed 21 GB on run 9's layout.
+Other targets: `make flow` (through detailed placement, `build/sce/placed.odb`), `make stitch`, `make cts`, `make groute`, `make route`, `make eco`, `make final` (the back-end stages, each saving a database and rerun only when the content of its inputs changes), `make signoff` (the block from a clean checkout to GDS, then the whole sign-off and our own scripts on the final layout), `make handoff` (GDS, LEF, netlist, SPEF, SDC and timing models at SS and FF in `build/sce/handoff`, then `make handoff-check`, which reads them back in a fresh session and fails on a missing pin or arc), `make views` (copies the committed views into `views/`), `make hold-buffers` (hold buffers of the final layout by endpoint class), `make synth`, `make check-floorplan`, `make signoff-early`, `make model`, `make cases`, `make picture`, and `make test-equiv` (the crossbar against the one frozen in 82046d9; it needs the repository's history, so CI leaves it out). `build/` may be a link to a cache folder; every result is rebuilt from the committed files. A whole rebuild to GDS took about two hours of stage time on eight threads in run 12, and the hand-off, the sign-off and our scripts about an hour more. Detailed routing needs about 26 GB of memory, and an ECO that re-routes needed 21 GB on run 9's layout.
 
 Our own scripts in `make signoff` are the scan shift simulation on the final netlist (`tests/scan/run.sh`), the four-state reset simulation (`tests/xcheck/run.sh`), the assertion runs and the slice cycle count against the model, the floorplan check on the final layout (utilization, keep-out cells, shapes and wires, pin edges and layers, SRAM placement, scan flops, routing layers), the SLVT share (`scripts/slvt_share.tcl`), the clock report (`scripts/clock_report.tcl`, one session for each mode and corner: insertion, skew, the cfg_clk to core_clk gap, the SRAM offset band at SS, and the slew at every pin of both clock trees against the constraints' clock transition limit), and the hand-off read-back. `make signoff` builds the hand-off views first, since sign-off compares them with `views/`.
