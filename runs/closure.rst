@@ -193,7 +193,7 @@ The whole sign-off ended in SIGNOFF FAIL::
 
     SIGNOFF FAIL sce (not signed off): 26 passed; failed: routing, drc, rebuilt; not applicable: frozen, antenna, levels, faults, record
 
-Rebuilt failed because ``views/`` still held run 11's views, and run 12's are committed since. We did not run the sign-off again to show that check passing. Routing found 28 corner-spacing violations, 11 on M2 and 17 on M3, and the DRC deck 9 markers of M2.S.6 and M3.S.6 (corner-to-corner spacing of 20 nm). Each of the 28 pairs holds one net that the ECO re-routed and one that the re-route held as special shapes, so the router seems not to space its new wires from special shapes by the corner rule, and its own count of 0 violations did not see them. The four DRC markers that the report places lie at four of the 28. Run 11, whose ECO routed nothing, had none. Both misses stand in ``signoff/pending`` under ``routing`` and ``drc``, with no fix tried yet.
+Rebuilt failed because ``views/`` still held run 11's views. With run 12's views committed, ``signoff run signoff/sce.toml --only rebuilt`` on the clone passed (5 of 5). The whole sign-off was not run again. Routing found 28 corner-spacing violations, 11 on M2 and 17 on M3, and the DRC deck 9 markers of M2.S.6 and M3.S.6 (corner-to-corner spacing of 20 nm). Each of the 28 pairs holds one net that the ECO re-routed and one that the re-route held as special shapes, so the router seems not to space its new wires from special shapes by the corner rule, and its own count of 0 violations did not see them. The four DRC markers that the report places lie at four of the 28. Run 11, whose ECO routed nothing, had none. Both misses stand in ``signoff/pending`` under ``routing`` and ``drc``, with no fix tried yet.
 
 Our own scripts passed: scan shift (17 of 17), four-state reset (56 of 56), assertions (10 of 10), slice cycles (9,681, equal to the model), floorplan (12 of 12), SLVT share (7.30%), the hand-off read-back, and the clock report at every mode and corner. We ran the SLVT share, the floorplan check and the clock report by hand on the same layout while ``make signoff`` ran them in turn, and the figures here come from those runs.
 

@@ -34,7 +34,7 @@ Every figure below comes from run 12, the whole sign-off (`SIGNOFF_RECORD=1 make
 
 The requirements estimate about 50,000 placed cells. Two lanes would come nearer that, but they miss the 11,000-cycle limit (`runs/first_synthesis.rst`), so the block keeps four lanes, synthesizes to 65,491 cells and places about 73,000 with scan, clock trees and hold repair. The specification gives that as the planned size.
 
-`signoff` passed 26 checks, failed routing, drc and rebuilt, and had nothing to judge for frozen, antenna, levels, faults and record (antenna because the kit has no antenna rules, record because the run wrote `runs/signoff.csv`). Rebuilt compared run 12's views with run 11's in `views/`, and run 12's are committed since. Of our own scripts, the scan shift (17 of 17), the four-state reset (56 of 56), the floorplan check (12 of 12), the SLVT share, the hand-off read-back and the clock report at all six modes and corners passed, the last three run by hand on the same layout while `make signoff` ran them in turn. The assertions (10 of 10) and the slice cycle count passed too.
+`signoff` passed 26 checks, failed routing, drc and rebuilt, and had nothing to judge for frozen, antenna, levels, faults and record (antenna because the kit has no antenna rules, record because the run wrote `runs/signoff.csv`). Rebuilt compared run 12's views with run 11's in `views/`. With run 12's views committed, `signoff run signoff/sce.toml --only rebuilt` passed (5 of 5). Of our own scripts, the scan shift (17 of 17), the four-state reset (56 of 56), the floorplan check (12 of 12), the SLVT share, the hand-off read-back and the clock report at all six modes and corners passed, the last three run by hand on the same layout while `make signoff` ran them in turn. The assertions (10 of 10) and the slice cycle count passed too.
 
 ## Release 1.0
 
