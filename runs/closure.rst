@@ -168,7 +168,7 @@ The first target was the register mean. Both groups reached it (+0.1 and +0.9 ps
 
 On the tree stage's estimate, the development build's core_clk registers spread from 358.6 to 406.8 ps (48.2 ps), against 363.5 to 436.6 ps (73.1 ps) for run 11's tree.
 
-**The whole run.** Run 12 rebuilt the block in a fresh clone of 792523a placed beside the working checkout. Through global route it matched the trials: the same two clock groups and SRAM offsets, setup +10.6 ps and hold +10.0 ps at global route, 25 pins within the 30% slew margin (worst 241.8 ps against the 224 ps target, all on one net). Detailed routing ended with 0 violations, and the first swap session read setup +19.2 ps and hold -0.3 ps at FF, with no cell left that could turn slower.
+**The whole run.** Run 12 rebuilt the block in a fresh clone of 792523a placed beside the working checkout. Through global route it matched the trials: the same two clock groups and SRAM offsets, setup +10.6 ps and hold +10.0 ps at global route, 25 pins within the 30% slew margin (worst 244.2 ps against the 224 ps target, on scan-enable pins in lane 2). Detailed routing ended with 0 violations, and the first swap session read setup +19.2 ps and hold -0.3 ps at FF, with no cell left that could turn slower.
 
 The ECO then repaired hold and re-routed 335 nets with 0 router violations, but the extraction after it read hold at -18.2 ps at FF, into bank 1's SRAM from ``u_sequencer.write_bus1[98]``. On that path the inverter ``_078936_`` drove 24.6 fF before the ECO and 2.0 fF after it, its pins' load alone. Three nets, ``_005095_``, ``_005097_`` and the inverter's output, had no wire at all after the ECO, although their pins had not changed and the changed-net list did not name them. The routed database had every net of two pins or more wired. We did not find which repair step left them so. The stage had copied back only the wires of the nets it named, and it had no check for an open net.
 

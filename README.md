@@ -55,7 +55,7 @@ Release 1.0 is not signed off either, since run 11's clock report failed.
 
 - Run 12's sign-off fails on corner spacing: 28 corner-spacing violations in signoff's routing check (11 on M2, 17 on M3) and 9 DRC markers of M2.S.6 and M3.S.6. Each of the 28 lies between a net that the ECO stage re-routed and a net that the re-route held as special shapes, so the router seems not to space its wires from special shapes by the corner rule. The four DRC markers that the report places lie at four of those 28. Both stand in `signoff/pending`. No fix has been tried yet. The re-route needs the held wires as regular fixed wires, or a repair of the markers afterwards.
 - Setup at SS holds by 21.4 ps, still on the fold difference into the lanes' multiplicand registers. Duplicating the select register by lane is the next step if the margin must grow.
-- Global route left 25 pins within its 30% slew margin, the worst at 241.8 ps against the 224 ps target, all on one net. None of them ended over the 320 ps limit after routing.
+- Global route left 25 pins within its 30% slew margin, the worst at 244.2 ps against the 224 ps target, on scan-enable pins of lane 2's multiplier registers. None of them ended over the 320 ps limit after routing.
 - Repair in the ECO stage left three nets with their pins unchanged and no wire in run 12, and we did not find which step did it. The stage now routes such nets again and fails if any net of two pins or more is left without a wire.
 - The ECO's re-route session needs a special keep-out net to stay below M8. Neither `set_routing_layers` nor obstructions made after pin access kept the router off M8.
 - The timing models read the block better than it is at every port (`doc/integration.rst`), since they carry no port drivers, no derates and one clock-to-output arc for each output.
