@@ -30,7 +30,7 @@ $(BUILD)/global_route.stamp: flow/global_route.tcl flow/stage.tcl flow/sram_cloc
 $(BUILD)/routed.stamp: flow/detail_route.tcl flow/settings.tcl $(BUILD)/global_route.odb FORCE
 	$(call stamp)
 
-$(BUILD)/eco.stamp: flow/eco.tcl flow/eco_reroute.tcl flow/eco_swap.tcl flow/swaps.tcl flow/stage.tcl flow/sram_clock.tcl flow/fences.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
+$(BUILD)/eco.stamp: flow/eco.tcl flow/eco_reroute.tcl flow/eco_check.tcl flow/text.tcl flow/eco_swap.tcl flow/swaps.tcl flow/stage.tcl flow/sram_clock.tcl flow/fences.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc \
   $(BUILD)/routed.odb FORCE
 	$(call stamp)
 

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/fences.tcl
 source flow/stage.tcl
+source flow/text.tcl
 if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 
 # The first swap session has tried what needs no new wire. A second round starts from the first
@@ -167,9 +168,9 @@ foreach inst [$block getInsts] {
     dict set changed [$net getName] $net
   }
 }
-# Repair can also leave a net with its pins as they were and no wire, from a move it tried and took
-# back. In run 12 three such nets stayed open, and the extraction read one path 20 ps fast. So a net
-# that joins two pins or more and has no wire is routed again too.
+# Repair can also leave a net with its pins as they were and no wire. We have not found which step
+# does it. In run 12 three such nets stayed open, and the extraction read one path 20 ps fast. So a
+# net that joins two pins or more and has no wire is routed again too.
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -255,13 +256,6 @@ proc around_pin {name} {
   return $names
 }
 
-proc contents {path} {
-  set file [open $path]
-  set text [read $file]
-  close $file
-  return $text
-}
-
 # Clock trunks keep their wires. Their non-default rules may be numbered differently in the DEF's
 # database, and the copy back would not survive the check below.
 proc free_nets {names} {
@@ -274,41 +268,6 @@ proc free_nets {names} {
     incr freed
   }
   return $freed
-}
-
-set routed $changed
-set attempts 3
-for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-  set list [open $build_dir/eco_reroute_nets.txt w]
-  puts $list [join [dict keys $routed] "\n"]
-  close $list
-  file delete $build_dir/eco_drc.rpt $build_dir/eco_reroute.odb
-  set log $build_dir/eco_reroute_$attempt.log
-  puts "ECO: attempt $attempt routes [dict size $routed] nets, log in $log"
-  set failed [catch {exec [info nameofexecutable] -exit -no_init -threads 6 flow/eco_reroute.tcl > $log 2>@1} message]
-  set text [contents $log]
-  if {$failed} {
-    set blocked [lsort -unique [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin}]]
-    if {![llength $blocked]} { keep_route_free "[string trim $message], see $log" }
-    set names {}
-    foreach pin $blocked { lappend names {*}[around_pin $pin] }
-    set freed [free_nets [lsort -unique $names]]
-    puts "ECO: [llength $blocked] pins without access point, $freed nets freed around them"
-    if {!$freed || $attempt == $attempts} { keep_route_free "pins without access point, see $log" }
-    continue
-  }
-  if {![file exists $build_dir/eco_drc.rpt] || ![file exists $build_dir/eco_reroute.odb]} {
-    error "ECO: $log left no violation report or database"
-  }
-  set report [contents $build_dir/eco_drc.rpt]
-  set markers [regexp -all -inline -line {^violation type:} $report]
-  puts "ECO: router violations [llength $markers]"
-  if {![llength $markers] || $attempt == $attempts} break
-  file copy -force $build_dir/eco_drc.rpt $build_dir/eco_drc_$attempt.rpt
-  set names [lmap {match name} [regexp -all -inline {net:(\S+)} $report] {set name}]
-  set freed [free_nets [lsort -unique $names]]
-  puts "ECO: $freed held nets named by violations freed"
-  if {!$freed} break
 }
 
 # New wires
@@ -340,19 +299,144 @@ proc outline {wire} {
   return $items
 }
 
-set scratch [odb::dbDatabase_create]
-odb::read_db $scratch $build_dir/eco_reroute.odb
-set routed_block [[$scratch getChip] getBlock]
-dict for {name net} $routed {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  set source [$routed_block findNet $name]
-  if {$source eq "NULL"} { error "ECO: net $name missing from the rerouted database" }
-  if {[$source getWire] eq "NULL"} continue
-  set wire [odb::dbWire_create $net]
-  $wire append [$source getWire]
-  if {[outline $wire] ne [outline [$source getWire]]} { error "ECO: the wire of $name changed on its way back" }
+proc copy_wires {} {
+  set scratch [odb::dbDatabase_create]
+  odb::read_db $scratch $::build_dir/eco_reroute.odb
+  set routed_block [[$scratch getChip] getBlock]
+  dict for {name net} $::routed {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set source [$routed_block findNet $name]
+    if {$source eq "NULL"} { error "ECO: net $name missing from the rerouted database" }
+    if {[$source getWire] eq "NULL"} continue
+    set wire [odb::dbWire_create $net]
+    $wire append [$source getWire]
+    if {[outline $wire] ne [outline [$source getWire]]} { error "ECO: the wire of $name changed on its way back" }
+  }
+  odb::dbDatabase_destroy $scratch
 }
-odb::dbDatabase_destroy $scratch
+
+# Spacing to held wires
+# The re-route session does not apply the corner spacing rule between its wires and the held
+# special shapes, and run 12 signed off with 28 such violations on M2 and M3. Once the new wires are
+# back, we let the router's checker read the whole layout, where every net is a regular net again,
+# in tiles that the re-routed wires cross. A whole-die check took 43 GB, and a 25 um tile takes
+# about 2 GB and ten seconds.
+proc tiles_crossed {} {
+  set size [expr {25 * $::microns}]
+  set reach [expr {$::microns / 2}]
+  set tiles {}
+  set decoder [odb::dbWireDecoder]
+  dict for {name net} $::routed {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH} {
+        set last {}
+        continue
+      }
+      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+      lassign [$decoder getPoint] x y
+      lassign [expr {$last eq {} ? [list $x $y] : $last}] px py
+      set last [list $x $y]
+      set column_first [expr {(min($x, $px) - $reach) / $size}]
+      set column_last [expr {(max($x, $px) + $reach) / $size}]
+      set row_first [expr {(min($y, $py) - $reach) / $size}]
+      set row_last [expr {(max($y, $py) + $reach) / $size}]
+      for {set column $column_first} {$column <= $column_last} {incr column} {
+        for {set row $row_first} {$row <= $row_last} {incr row} { dict set tiles [list $column $row] 1 }
+      }
+    }
+  }
+  return [lmap tile [dict keys $tiles] {
+    lassign $tile column row
+    list [expr {$column * $size}] [expr {$row * $size}] [expr {($column + 1) * $size}] [expr {($row + 1) * $size}]
+  }]
+}
+
+# Held nets that a violation pairs with a re-routed net. A violation that names only re-routed nets,
+# or one net alone, frees nothing. The checker reads over 700 one-net violations (end of line,
+# spacing, width) all over run 12's layout read back from disk, and sign-off reported none of them.
+#
+# The router keeps the layout it read at its first check for the rest of a session, so each check
+# runs in a session of its own on a copy of this database.
+proc spacing_partners {attempt} {
+  set tiles [tiles_crossed]
+  write_text $::build_dir/eco_check_tiles.txt [join $tiles "\n"]
+  write_db $::build_dir/eco_check.odb
+  set report_path $::build_dir/eco_spacing_$attempt.rpt
+  set log $::build_dir/eco_check_$attempt.log
+  set start [clock seconds]
+  if {[catch {exec [info nameofexecutable] -exit -no_init -threads 6 flow/eco_check.tcl > $log 2>@1} message]} {
+    error "ECO: the spacing check stopped ([string trim $message]), see $log"
+  }
+  file rename -force $::build_dir/eco_check.rpt $report_path
+  file delete $::build_dir/eco_check.odb
+
+  set partners {}
+  set pairs {}
+  foreach {match kind sources} [regexp -all -inline -line {^violation type: (.*)\n\s*srcs: (.*)$} [read_text $report_path]] {
+    set rerouted {}
+    set others {}
+    foreach {token name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {[dict exists $::routed $name]} { lappend rerouted $name } else { lappend others $name }
+    }
+    if {![llength $rerouted] || ![llength $others]} continue
+    dict set pairs [lsort [list $kind {*}$rerouted {*}$others]] 1
+    lappend partners {*}$others
+  }
+  puts "ECO: [llength $tiles] tiles checked in [expr {[clock seconds] - $start}] s,\
+    [dict size $pairs] violations between re-routed and held nets, see $report_path"
+  return [lsort -unique $partners]
+}
+
+set routed $changed
+set attempts 5
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+  set list [open $build_dir/eco_reroute_nets.txt w]
+  puts $list [join [dict keys $routed] "\n"]
+  close $list
+  file delete $build_dir/eco_drc.rpt $build_dir/eco_reroute.odb
+  set log $build_dir/eco_reroute_$attempt.log
+  puts "ECO: attempt $attempt routes [dict size $routed] nets, log in $log"
+  set failed [catch {exec [info nameofexecutable] -exit -no_init -threads 6 flow/eco_reroute.tcl > $log 2>@1} message]
+  set text [read_text $log]
+  if {$failed} {
+    set blocked [lsort -unique [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin}]]
+    if {![llength $blocked]} { keep_route_free "[string trim $message], see $log" }
+    set names {}
+    foreach pin $blocked { lappend names {*}[around_pin $pin] }
+    set freed [free_nets [lsort -unique $names]]
+    puts "ECO: [llength $blocked] pins without access point, $freed nets freed around them"
+    if {!$freed || $attempt == $attempts} { keep_route_free "pins without access point, see $log" }
+    continue
+  }
+  if {![file exists $build_dir/eco_drc.rpt] || ![file exists $build_dir/eco_reroute.odb]} {
+    error "ECO: $log left no violation report or database"
+  }
+  set report [read_text $build_dir/eco_drc.rpt]
+  set markers [regexp -all -inline -line {^violation type:} $report]
+  puts "ECO: router violations [llength $markers]"
+  if {[llength $markers] && $attempt < $attempts} {
+    file copy -force $build_dir/eco_drc.rpt $build_dir/eco_drc_$attempt.rpt
+    set names [lmap {match name} [regexp -all -inline {net:(\S+)} $report] {set name}]
+    set freed [free_nets [lsort -unique $names]]
+    puts "ECO: $freed held nets named by violations freed"
+    if {$freed} continue
+  }
+
+  copy_wires
+  set partners [spacing_partners $attempt]
+  if {![llength $partners]} break
+  if {$attempt == $attempts} {
+    puts "ECO: violations beside the new wires stay after $attempts attempts"
+    break
+  }
+  set freed [free_nets $partners]
+  puts "ECO: $freed held nets beside the new wires freed"
+  if {!$freed} break
+}
 puts "ECO: [dict size $routed] nets rerouted, [expr {[dict size $routed] - [dict size $changed]}] of them freed for access or violations"
 set open {}
 foreach net [$block getNets] {
