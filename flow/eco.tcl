@@ -204,6 +204,28 @@ proc keep_route_free {message} {
   exit
 }
 
+# Each piece of a wire as its layer and two end points, a via as a piece of no length
+proc segments {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set pieces {}
+  set last {}
+  set layer ""
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH} {
+      set layer [[$decoder getLayer] getName]
+      set last {}
+      continue
+    }
+    if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+    lassign [$decoder getPoint] x y
+    lassign [expr {$last eq {} ? [list $x $y] : $last}] px py
+    set last [list $x $y]
+    lappend pieces $layer $x $y $px $py
+  }
+  return $pieces
+}
+
 # Nets with a wire on M1 to M5 within a row's height of a pin
 set access_layers {M1 M2 M3 M4 M5}
 proc wires_near {iterm} {
@@ -213,24 +235,11 @@ proc wires_near {iterm} {
   set y1 [expr {[$box yMin] - $reach}]
   set x2 [expr {[$box xMax] + $reach}]
   set y2 [expr {[$box yMax] + $reach}]
-  set decoder [odb::dbWireDecoder]
   set found {}
   foreach net [$::block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    $decoder begin $wire
-    set last {}
-    set layer ""
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op == $odb::dbWireDecoder_PATH} {
-        set layer [[$decoder getLayer] getName]
-        set last {}
-        continue
-      }
-      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
-      lassign [$decoder getPoint] x y
-      lassign [expr {$last eq {} ? [list $x $y] : $last}] px py
-      set last [list $x $y]
+    foreach {layer x y px py} [segments $wire] {
       if {$layer ni $::access_layers} continue
       if {max($x, $px) < $x1 || min($x, $px) > $x2 || max($y, $py) < $y1 || min($y, $py) > $y2} continue
       lappend found [$net getName]
@@ -325,21 +334,10 @@ proc tiles_crossed {} {
   set size [expr {25 * $::microns}]
   set reach [expr {$::microns / 2}]
   set tiles {}
-  set decoder [odb::dbWireDecoder]
   dict for {name net} $::routed {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    $decoder begin $wire
-    set last {}
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op == $odb::dbWireDecoder_PATH} {
-        set last {}
-        continue
-      }
-      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
-      lassign [$decoder getPoint] x y
-      lassign [expr {$last eq {} ? [list $x $y] : $last}] px py
-      set last [list $x $y]
+    foreach {layer x y px py} [segments $wire] {
       set column_first [expr {(min($x, $px) - $reach) / $size}]
       set column_last [expr {(max($x, $px) + $reach) / $size}]
       set row_first [expr {(min($y, $py) - $reach) / $size}]
