@@ -390,7 +390,7 @@ proc spacing_partners {attempt} {
 }
 
 set routed $changed
-set attempts 5
+set attempts 8
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   set list [open $build_dir/eco_reroute_nets.txt w]
   puts $list [join [dict keys $routed] "\n"]
