@@ -265,15 +265,17 @@ proc around_pin {name} {
   return $names
 }
 
-# Clock trunks keep their wires. Their non-default rules may be numbered differently in the DEF's
-# database, and the copy back would not survive the check below.
+# The next attempt routes the nets in pending. Clock trunks keep their wires. Their non-default
+# rules may be numbered differently in the DEF's database, and the copy back would not survive the
+# check below.
 proc free_nets {names} {
   set freed 0
   foreach name $names {
-    if {[dict exists $::routed $name]} continue
+    if {[dict exists $::pending $name]} continue
     set net [$::block findNet $name]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} continue
     dict set ::routed $name $net
+    dict set ::pending $name $net
     incr freed
   }
   return $freed
@@ -312,7 +314,7 @@ proc copy_wires {} {
   set scratch [odb::dbDatabase_create]
   odb::read_db $scratch $::build_dir/eco_reroute.odb
   set routed_block [[$scratch getChip] getBlock]
-  dict for {name net} $::routed {
+  dict for {name net} $::pending {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     set source [$routed_block findNet $name]
     if {$source eq "NULL"} { error "ECO: net $name missing from the rerouted database" }
@@ -328,13 +330,13 @@ proc copy_wires {} {
 # The re-route session does not apply the corner spacing rule between its wires and the held
 # special shapes, and run 12 signed off with 28 such violations on M2 and M3. Once the new wires are
 # back, we let the router's checker read the whole layout, where every net is a regular net again,
-# in tiles that the re-routed wires cross. A whole-die check took 43 GB, and a 25 um tile takes
-# about 2 GB and ten seconds.
+# in tiles that the new wires cross. A whole-die check took 43 GB, and a 25 um tile takes about
+# 2 GB and ten seconds.
 proc tiles_crossed {} {
   set size [expr {25 * $::microns}]
   set reach [expr {$::microns / 2}]
   set tiles {}
-  dict for {name net} $::routed {
+  dict for {name net} $::pending {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     foreach {layer x y px py} [segments $wire] {
@@ -353,9 +355,10 @@ proc tiles_crossed {} {
   }]
 }
 
-# Held nets that a violation pairs with a re-routed net. A violation that names only re-routed nets,
-# or one net alone, frees nothing. The checker reads over 700 one-net violations (end of line,
-# spacing, width) all over run 12's layout read back from disk, and sign-off reported none of them.
+# The nets of each violation between a new wire and a held one. A violation that names only new
+# wires, only held ones, or one net alone, counts for nothing. The checker reads over 700 such
+# violations (end of line, spacing, width) all over run 12's layout read back from disk, and
+# sign-off reported none of them.
 #
 # The router keeps the layout it read at its first check for the rest of a session, so each check
 # runs in a session of its own on a copy of this database.
@@ -372,32 +375,35 @@ proc spacing_partners {attempt} {
   file rename -force $::build_dir/eco_check.rpt $report_path
   file delete $::build_dir/eco_check.odb
 
-  set partners {}
+  set nets {}
   set pairs {}
   foreach {match kind sources} [regexp -all -inline -line {^violation type: (.*)\n\s*srcs: (.*)$} [read_text $report_path]] {
-    set rerouted {}
-    set others {}
-    foreach {token name} [regexp -all -inline {net:(\S+)} $sources] {
-      if {[dict exists $::routed $name]} { lappend rerouted $name } else { lappend others $name }
+    set new 0
+    set held 0
+    set names [lmap {token name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
+    foreach name $names {
+      if {[dict exists $::pending $name]} { incr new } else { incr held }
     }
-    if {![llength $rerouted] || ![llength $others]} continue
-    dict set pairs [lsort [list $kind {*}$rerouted {*}$others]] 1
-    lappend partners {*}$others
+    if {!$new || !$held} continue
+    dict set pairs [lsort [list $kind {*}$names]] 1
+    lappend nets {*}$names
   }
   puts "ECO: [llength $tiles] tiles checked in [expr {[clock seconds] - $start}] s,\
-    [dict size $pairs] violations between re-routed and held nets, see $report_path"
-  return [lsort -unique $partners]
+    [dict size $pairs] violations between new and held wires, see $report_path"
+  return [lsort -unique $nets]
 }
 
+# Only the nets of a violation go to the next attempt, both the new wire and the held one. Every
+# other new wire is held from then on. When each attempt routed every net again, the new wires kept
+# meeting other held wires, and run 13's count went from 14 to 11 over two attempts.
 set routed $changed
+set pending $changed
 set attempts 8
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-  set list [open $build_dir/eco_reroute_nets.txt w]
-  puts $list [join [dict keys $routed] "\n"]
-  close $list
+  write_text $build_dir/eco_reroute_nets.txt [join [dict keys $pending] "\n"]
   file delete $build_dir/eco_drc.rpt $build_dir/eco_reroute.odb
   set log $build_dir/eco_reroute_$attempt.log
-  puts "ECO: attempt $attempt routes [dict size $routed] nets, log in $log"
+  puts "ECO: attempt $attempt routes [dict size $pending] nets, log in $log"
   set failed [catch {exec [info nameofexecutable] -exit -no_init -threads 6 flow/eco_reroute.tcl > $log 2>@1} message]
   set text [read_text $log]
   if {$failed} {
@@ -425,15 +431,23 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   }
 
   copy_wires
-  set partners [spacing_partners $attempt]
-  if {![llength $partners]} break
+  set nets [spacing_partners $attempt]
+  if {![llength $nets]} break
   if {$attempt == $attempts} {
     puts "ECO: violations beside the new wires stay after $attempts attempts"
     break
   }
-  set freed [free_nets $partners]
-  puts "ECO: $freed held nets beside the new wires freed"
-  if {!$freed} break
+  set pending {}
+  set freed [free_nets $nets]
+  puts "ECO: $freed nets of those violations freed"
+  if {!$freed} {
+    puts "ECO: violations beside the new wires stay, with no net to free"
+    break
+  }
+  dict for {name net} $pending {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  write_def $build_dir/eco_patch.def
 }
 puts "ECO: [dict size $routed] nets rerouted, [expr {[dict size $routed] - [dict size $changed]}] of them freed for access or violations"
 set open {}
