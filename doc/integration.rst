@@ -3,12 +3,12 @@ Hesdin-SCE integration notes
 
 Each ``sce`` engine is one flat ASAP7 block of 207.954 x 218.160 um that runs at 1.125 GHz and holds eight ``fakeram_256x128`` SRAMs. These notes give what the die needs to place the block, clock it, power it and time it. The engine's ports and registers are specified in the Hesdin-SCE interface specification.
 
-Every figure below names the run that made it. Run 12 is the whole sign-off of the block rebuilt from a clean checkout, recorded in the run record Closure of slew, clock trees and hold, section Run 12. Figures marked "run 12 hand-off" come from ``make handoff`` on run 12's final layout. A few comparisons were made only on run 9's layout, recorded in the run record First full pass to GDS, and say so.
+Every figure below names the run that made it. Run 13 is the whole sign-off of the block rebuilt from a clean checkout, recorded in the run record Closure of slew, clock trees and hold, section Run 13. Figures marked "run 13 hand-off" come from ``make handoff`` on run 13's final layout. A few comparisons were made only on run 9's layout, recorded in the run record First full pass to GDS, and say so.
 
 Outline and pins
 ----------------
 
-The outline is 207.954 x 218.160 um (45,367.2 um2), with its origin at the lower left. Every signal pin sits on the edge of the outline, on M5 on the north and south edges and on M4 or M6 on the east and west edges. Buses on the east and west edges take M4 and M6 in turn. The LEF abstract gives each pin's place along its edge. The table comes from the abstract of the run 12 hand-off, which equals run 11's.
+The outline is 207.954 x 218.160 um (45,367.2 um2), with its origin at the lower left. Every signal pin sits on the edge of the outline, on M5 on the north and south edges and on M4 or M6 on the east and west edges. Buses on the east and west edges take M4 and M6 in turn. The LEF abstract gives each pin's place along its edge. The table comes from the abstract of the run 13 hand-off, which equals those of runs 11 and 12.
 
 ==================  =========  ======  =========
 Port                Direction  Edge    Layer
@@ -63,18 +63,18 @@ Clocks
 
 core_clk runs at 1.125 GHz (888.9 ps). cfg_clk is core_clk divided by two, made by a synchronous divider on the die, and must rise with every second rising edge of core_clk. The block's constraints declare cfg_clk a generated clock of core_clk at the cfg_clk port, and every path between the two domains is timed as a single-cycle path of 888.9 ps. There is no synchronizer between them.
 
-The table gives the insertion delay from each clock port to the block's registers. The range is the latest arrival at each register's clock pin, from run 12's clock report. The mean arrival lies midway between early and late, and the port budgets count from it. The port-register skew is the largest distance of a register on a port path from that mean. The mean and the skew come from run 12's sign-off, which holds the skew to 5% of the clock's period (44.4 ps for core_clk, 88.9 ps for cfg_clk). In all of these a BUFx4 of the kit drives each clock port.
+The table gives the insertion delay from each clock port to the block's registers. The range is the latest arrival at each register's clock pin, from run 13's clock report. The mean arrival lies midway between early and late, and the port budgets count from it. The port-register skew is the largest distance of a register on a port path from that mean. The mean and the skew come from run 13's sign-off, which holds the skew to 5% of the clock's period (44.4 ps for core_clk, 88.9 ps for cfg_clk). In all of these a BUFx4 of the kit drives each clock port.
 
 ========  ======  =========  ==============  ============  ==============  =================
 Clock     Corner  Registers  Late insertion  Mean arrival  Port registers  Port-register skew
 ========  ======  =========  ==============  ============  ==============  =================
-core_clk  SS      9,667      334 to 382 ps   334.7 ps      697             20.1 ps
-core_clk  FF      9,667      206 to 241 ps   208.1 ps      697             12.3 ps
-cfg_clk   SS      139        353 to 367 ps   337.9 ps      103             7.6 ps
-cfg_clk   FF      139        225 to 235 ps   215.8 ps      103             5.7 ps
+core_clk  SS      9,667      334 to 375 ps   330.9 ps      697             20.9 ps
+core_clk  FF      9,667      205 to 232 ps   205.1 ps      697             11.6 ps
+cfg_clk   SS      139        350 to 363 ps   334.1 ps      103             7.7 ps
+cfg_clk   FF      139        222 to 232 ps   212.5 ps      103             5.9 ps
 ========  ======  =========  ==============  ============  ==============  =================
 
-The SRAMs are clocked 32.1 ps after the core_clk register mean at SS and 27.4 ps after it at FF, reading both late (run 12 clock report), within the 30 +- 15 ps that the specification sets at SS. The cfg_clk register mean lies 0.6 ps after the core_clk mean at SS and 6.9 ps after it at FF. The core_clk port register farthest from the mean at SS is ``u_xbar.pin_challenge[84]``, 20.1 ps early.
+The SRAMs are clocked 29.8 ps after the core_clk register mean at SS and 26.9 ps after it at FF, reading both late (run 13 clock report), within the 30 +- 15 ps that the specification sets at SS. The cfg_clk register mean lies 0.7 ps after the core_clk mean at SS and 6.6 ps after it at FF. The core_clk port register farthest from the mean at SS is ``u_status.slice_first_taken``, 20.9 ps late.
 
 The skew between the core_clk and cfg_clk ports must stay within 15 ps, early or late, at every corner. The block's sign-off adds those 15 ps to its setup and hold uncertainty between the two clocks in both directions. The timing models do not contain the block's internal paths between the two clocks, so the die's timing run cannot see them. The die checks the port skew instead, and a skew above 15 ps can break hold inside the block whatever the clock period.
 
@@ -115,13 +115,13 @@ The standalone constraints of the hand-off give each budget as a plain figure ag
 ========  =====  ===================  ===================
 Clock     Mode   Late arrival at SS   Early arrival at FF
 ========  =====  ===================  ===================
-core_clk  func   358.0 ps             193.9 ps
-cfg_clk   func   359.4 ps             202.4 ps
-core_clk  shift  355.2 ps             193.1 ps
-cfg_clk   shift  359.4 ps             202.4 ps
+core_clk  func   353.2 ps             190.5 ps
+cfg_clk   func   355.6 ps             199.1 ps
+core_clk  shift  352.9 ps             191.7 ps
+cfg_clk   shift  355.6 ps             199.1 ps
 ========  =====  ===================  ===================
 
-These are run 12 hand-off figures. With them the standalone constraints time setup at SS and hold at FF as the block's own constraints do, which a comparison on run 9's hand-off showed to 0.05 ps on every port endpoint. At the other corner each figure is off by the change in clock arrival between the corners, which was 114 to 122 ps on the minimums at SS and 130 to 143 ps on the maximums at FF in run 9. There inputs read worse and outputs better than under the block's own constraints, so the die should time setup with them at SS and hold at FF.
+These are run 13 hand-off figures. With them the standalone constraints time setup at SS and hold at FF as the block's own constraints do, which a comparison on run 9's hand-off showed to 0.05 ps on every port endpoint. At the other corner each figure is off by the change in clock arrival between the corners, which was 114 to 122 ps on the minimums at SS and 130 to 143 ps on the maximums at FF in run 9. There inputs read worse and outputs better than under the block's own constraints, so the die should time setup with them at SS and hold at FF.
 
 Power
 -----
@@ -131,11 +131,11 @@ The block's VDD and VSS pins are its M7 straps. The die's M8 and M9 grid lands o
 =========================================  ===================  ================
 Figure                                     Value                Source
 =========================================  ===================  ================
-Static IR drop, worst rail, from M7 pins   4.62 mV (0.66%)      run 12 sign-off
-Power on the workload, at TT               87.2 mW              run 12 sign-off
-of which the SRAMs                         45.3 mW              run 12 sign-off
-of which the clock trees                   12.7 mW              run 12 sign-off
-Leakage, at TT                             1.1 mW               run 12 sign-off
+Static IR drop, worst rail, from M7 pins   4.92 mV (0.70%)      run 13 sign-off
+Power on the workload, at TT               87.2 mW              run 13 sign-off
+of which the SRAMs                         45.3 mW              run 13 sign-off
+of which the clock trees                   12.7 mW              run 13 sign-off
+Leakage, at TT                             1.1 mW               run 13 sign-off
 =========================================  ===================  ================
 
 The drop is static, at 0.7 V, with each SRAM taken as 2.5 mW, and its limit is 3% per rail. The die's own grid adds its drop on top of the block's. The power comes from the bench's workload run on the final netlist, 77.4 us long.
@@ -146,10 +146,10 @@ Other block figures
 ===========================  ==========================================  ================
 Figure                       Value                                       Source
 ===========================  ==========================================  ================
-``slice_cycles``             9,681 for every test slice, limit 11,000     run 12 sign-off
-SLVT share of placed cells   7.30% (5,364 of 73,526), limit 25%          run 12 sign-off
-Setup slack, SS              +21.4 ps                                    run 12 sign-off
-Hold slack, FF               +9.1 ps                                     run 12 sign-off
+``slice_cycles``             9,681 for every test slice, limit 11,000     run 13 sign-off
+SLVT share of placed cells   7.39% (5,435 of 73,518), limit 25%          run 13 sign-off
+Setup slack, SS              +16.9 ps                                    run 13 sign-off
+Hold slack, FF               +9.1 ps                                     run 13 sign-off
 ===========================  ==========================================  ================
 
 Hand-off views
@@ -178,28 +178,28 @@ The platform's extraction rules have one RC corner, so there is one SPEF, and ev
 Timing models against the block
 -------------------------------
 
-``make handoff-check`` reads the abstract, both models and a top with one ``sce`` instance in a session that knows nothing of the build, and checks every port for its pin, its direction and its arcs. It then sets every budget to zero and puts each model's port figures beside the final layout's own, timed with the same constraints as in sign-off. The table gives the worst port of each interface in run 12's hand-off. Setup and hold are those of the inputs against the clock edge at the clock port, and the clock-to-output figures are those of the outputs at 4 fF.
+``make handoff-check`` reads the abstract, both models and a top with one ``sce`` instance in a session that knows nothing of the build, and checks every port for its pin, its direction and its arcs. It then sets every budget to zero and puts each model's port figures beside the final layout's own, timed with the same constraints as in sign-off. The table gives the worst port of each interface in run 13's hand-off. Setup and hold are those of the inputs against the clock edge at the clock port, and the clock-to-output figures are those of the outputs at 4 fF.
 
 ===========  ======  ===============  ===============  ===============  ================
 Interface    Corner  Setup, ps        Hold, ps         Late output, ps  Early output, ps
                      model / block    model / block    model / block    model / block
 ===========  ======  ===============  ===============  ===============  ================
-Stream       SS      1.8 / 40.3       230.1 / 247.1    643.8 / 672.0    636.4 / 582.5
-Challenge    SS      48.8 / 81.2      231.4 / 253.5    602.2 / 629.0    600.1 / 545.7
-Result       SS      -0.5 / 30.0      233.1 / 255.5    575.0 / 601.2    456.9 / 413.0
-AXI4-Lite    SS      59.3 / 93.5      238.3 / 263.0    507.6 / 528.4    450.9 / 412.5
-Scan         SS      -126.6 / -100.1  241.4 / 266.0    607.4 / 634.9    488.1 / 440.5
-Stream       FF      -23.1 / -2.1     154.4 / 168.5    383.0 / 400.3    380.3 / 348.3
-Challenge    FF      -16.8 / 1.4      158.1 / 170.8    350.7 / 365.9    346.3 / 316.4
-Result       FF      -7.2 / 12.2      148.0 / 161.4    325.1 / 339.3    270.6 / 245.8
-AXI4-Lite    FF      -23.7 / -4.6     170.9 / 185.3    300.2 / 313.2    275.0 / 251.7
-Scan         FF      -110.3 / -95.2   156.3 / 170.4    353.5 / 368.9    288.1 / 261.1
+Stream       SS      5.4 / 43.8       225.5 / 242.4    640.3 / 668.3    633.1 / 579.3
+Challenge    SS      26.5 / 57.7      232.5 / 254.4    602.8 / 629.6    601.1 / 546.7
+Result       SS      1.4 / 31.5       232.5 / 254.8    576.0 / 602.2    452.5 / 408.6
+AXI4-Lite    SS      62.1 / 96.2      234.6 / 259.1    505.3 / 526.0    446.7 / 408.5
+Scan         SS      -134.3 / -109.0  243.2 / 267.4    604.9 / 632.3    484.8 / 439.5
+Stream       FF      -19.9 / 1.1      153.9 / 168.0    381.8 / 398.9    378.7 / 346.7
+Challenge    FF      -28.1 / -10.7    156.3 / 169.2    347.1 / 362.1    343.7 / 313.9
+Result       FF      -6.4 / 12.8      147.3 / 160.6    325.1 / 339.3    268.3 / 243.3
+AXI4-Lite    FF      -21.6 / -2.8     167.7 / 181.7    297.7 / 310.6    271.5 / 248.2
+Scan         FF      -108.8 / -94.4   154.0 / 168.0    351.6 / 367.0    285.4 / 259.7
 ===========  ======  ===============  ===============  ===============  ================
 
-The models read the block better than it is on every port. Port by port, they give input setup 21.6 to 38.5 ps and input hold 16.9 to 25.9 ps short at SS, and 12.8 to 21.0 ps and 12.3 to 15.7 ps at FF. They give the latest output 19.0 to 28.2 ps early and the earliest output 38.4 to 54.3 ps late at SS, and 11.9 to 17.2 ps and 23.2 to 32.0 ps at FF. Three things make the gap.
+The models read the block better than it is on every port. Port by port, they give input setup 21.4 to 38.5 ps and input hold 17.0 to 25.2 ps short at SS, and 12.6 to 21.0 ps and 12.5 to 15.9 ps at FF. They give the latest output 18.9 to 28.0 ps early and the earliest output 38.3 to 54.4 ps late at SS, and 11.8 to 17.2 ps and 23.1 to 32.0 ps at FF. Three things make the gap.
 
 - The block's side has a BUFx4 driving every input, the clock ports too, and the models have none. The die's own drivers take that place in its timing run.
-- The models carry none of the 5% derates of the constraints. With the drivers and the derates left out of the block's side as well (``make handoff-check VIEW_PLAIN=1``), every input figure of the models equalled the block's to 0.1 ps in run 9's hand-off. That comparison was not repeated for runs 11 and 12.
+- The models carry none of the 5% derates of the constraints. With the drivers and the derates left out of the block's side as well (``make handoff-check VIEW_PLAIN=1``), every input figure of the models equalled the block's to 0.1 ps in run 9's hand-off. That comparison was not repeated for runs 11 to 13.
 - Each output has one clock-to-output arc, from the late paths, and the die's hold check reads that arc too. Even without drivers and derates the block's earliest output came 23 to 36 ps before the arc at SS and 13 to 19 ps before it at FF in run 9's hand-off.
 
 Until the models carry the derates and an early arc, the die keeps the gaps above as margin on the paths to and from the block, or times those paths with the block's own figures. The reset pins have setup arcs in the models, while the block bounds them by a maximum delay of one core period with no hold check.
@@ -222,11 +222,11 @@ Instance                                x, um      y, um      Orientation
 ``g_bank[7].u_bank.u_sram.u_macro``     32.800     1.080      MX
 ======================================  =========  =========  ===========
 
-The coordinates are the lower left corner of each placed outline in run 12's final layout, the same as in run 9, since the floorplan places the SRAMs.
+The coordinates are the lower left corner of each placed outline in run 13's final layout, the same as in run 9, since the floorplan places the SRAMs.
 
 Estimates on the typical-only SRAM view
 ---------------------------------------
 
 The SRAM has only a typical timing and power view. The block's constraints derate its delays by 10% both ways at every corner, so every timing figure of a path that starts or ends at an SRAM is an estimate. The SRAM share of the power, 45.3 of the 87.2 mW, comes from the same view, and the IR drop takes each SRAM as 2.5 mW rather than a measured figure. The SRAMs' clock arrival above is an estimate too, since the load of the SRAM's clock pin comes from that view.
 
-No port path reaches an SRAM, since every port goes straight to or from a register at its edge. The models' port figures, the port budgets and the port-register skew are therefore not estimates. Nor are the two slacks under Other block figures. The worst setup path runs from ``u_sequencer.extension_mode[0]`` to a lane's multiplicand register, and the worst hold path at FF from one bank read register to another.
+No port path reaches an SRAM, since every port goes straight to or from a register at its edge. The models' port figures, the port budgets and the port-register skew are therefore not estimates. The worst setup path under Other block figures runs from ``u_sequencer.extension_mode[0]`` to a lane's multiplicand register and is not an estimate either. The worst hold path at FF in run 13 ends at an SRAM, from ``u_sequencer.bank_address[44]`` to bank 5's address input, so its +9.1 ps is an estimate on the SRAM's view. In run 12 it ran between two registers at the same slack.

@@ -243,3 +243,69 @@ total                  3,032           3,265
 =====================  ==============  ==============  ==================  ==================
 
 The clock report's two misses of run 11 are closed, skew at SS is within the 50 ps aim, and hold at FF is above 6 ps. The layout is not signed off, because the ECO's re-route broke corner spacing.
+
+Run 13, corner spacing beside the ECO's wires
+---------------------------------------------
+
+Run 12's sign-off failed on 28 corner-spacing violations, each between a net that the ECO re-routed and a net that the re-route session held as special shapes. The router does not apply the corner rule between its own wires and special shapes, so its count of 0 violations did not see them.
+
+**Finding them.** The router's own checker (``drt::check_drc``) on run 12's ECO database, where every net is a regular net, found 72 corner-spacing violations over the whole die in 283 s and 43 GB, 27 of them between a re-routed net and a held one. It also reported 558 end-of-line keep-out, 52 end-of-line spacing, 129 metal spacing and 17 minimum-width violations, nearly all naming one net alone, which sign-off did not report. A 25 um box took about 2 GB and ten seconds. After each re-route, the ECO stage now checks the 25 um tiles that the new wires cross, in a session of its own (``flow/eco_check.tcl``), and sends the nets of each violation between a new wire and a held one to another attempt (23841e8).
+
+**All nets again, then only the violations.** At first each attempt routed every net the stage had taken, freed partners included. A trial of the ECO stage on run 12's routed layout went from 27 pairs to 4 and then 0 in two more attempts, in 79 minutes and 16.4 GB, and ``signoff run --only routing,drc`` on its final layout passed (routing 6 of 6, drc 3 of 3 on 93 of 462 windows). Run 13's first ECO, in a clean clone of faec44c, went from 14 pairs to 11 instead, since some freed partners were long nets whose new wires met other held wires, and we stopped it in its fifth and last attempt. Now only the two nets of each violation are routed again, and every other new wire is held like the rest (fef4464). The budget went from five attempts to eight (2be5dd4), since the router's own violations draw on it too.
+
+**The whole run.** Run 13 built the block in a clean clone of dfc3d8d placed beside the working checkout, through detailed routing (``make route``). Synthesis and the floorplan gave files equal to run 12's, but the global placement database and every one after it differed, although their inputs were the same and the thread count was fixed. We did not find why. Global route gave setup +1.0 ps, hold +9.6 ps at FF, and 9 pins within the 30% slew margin (worst 225.8 ps against the 224 ps target), against +10.6 ps, +10.0 ps and 25 pins in run 12. Detailed routing ended with 0 violations. For the ECO and everything after it, a second clean clone of fef4464 took a copy of that build folder, stamps and logs included, so ``make`` ran no stage before the ECO again, since none of their inputs had changed. ``SIGNOFF_RECORD=1 make signoff`` then ran there. The ECO repaired hold with 144 new cells and re-routed 326 nets:
+
+=========  ======  =======================================================
+Attempt    Nets    Result
+=========  ======  =======================================================
+1          288     12 router violations, 9 held nets freed
+2          297     2 router violations, 1 held net freed
+3          298     0 router violations, 14 spacing pairs in 47 tiles
+4          25      0, 10 pairs in 20 tiles
+5          17      0, 4 pairs in 15 tiles
+6          7       0, 2 pairs in 5 tiles
+7          4       0, no pair in 4 tiles
+=========  ======  =======================================================
+
+It needed seven of its eight attempts. None of the 255 nets on the 20 worst setup paths changed length by more than 1%, and hold read +9.1 ps and setup +15.8 ps in the flow's two-corner session after the last swap session. The stage took 76 minutes and 19.5 GB.
+
+The stage times on eight threads (detailed routing and the re-route sessions keep to six), from the two clones' logs:
+
+==================  ========  ==================================================================
+Stage               Minutes   Result
+==================  ========  ==================================================================
+synthesis           3.7       65,491 cells
+global placement    13.2
+clock trees         12.3
+global route        18.9      no overflow, setup +1.0 ps, hold +9.6 ps, 9 pins in the margin
+detailed route      68.1      0 violations, 25.9 GB
+ECO                 76.1      144 new cells, 326 nets re-routed in seven attempts, 19.5 GB
+==================  ========  ==================================================================
+
+The whole sign-off passed::
+
+    SIGNOFF PASS sce: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Routing passed 6 of 6 and the DRC deck 3 of 3, on 93 of the die's 462 windows, with 38,501 markers in the 15 stock rules that it does not judge. The rebuilt check passed 5 of 5, since we committed run 13's views (8346c1e) once ``make handoff`` had written them and took that commit into the clone by ``git pull`` while the hand-off was read back, before the sign-off step began. Our own scripts passed as listed in the README, and we ran the SLVT share, the hold-buffer count and the clock report by hand on the same layout while ``make signoff`` worked through its steps. The figures here come from those runs.
+
+Before and after, at SS in func mode unless a corner is named (sign-off figures):
+
+=========================================  ==========================  ==========================
+Figure                                     Run 12                      Run 13
+=========================================  ==========================  ==========================
+setup WNS, SS / TT / FF                    +21.4 / +133.3 / +184.3 ps  +16.9 / +136.0 / +186.3 ps
+hold WNS, SS / TT / FF                     +26.0 / +14.8 / +9.1 ps     +23.7 / +14.2 / +9.1 ps
+slew pins over the limit, SS               0                           0
+placed cells                               73,526                      73,518
+hold buffers in the final layout           3,265                       3,261
+SLVT share                                 7.30%                       7.39%
+IR drop                                    0.66%                       0.70%
+power on the workload                      87.2 mW                     87.2 mW
+signoff's clock skew / port-register skew  54.9 / 20.1 ps              53.5 / 20.9 ps
+insertion at SS                            338 ps                      334 ps
+DRC markers / routing violations           9 / 28                      0 / 0
+=========================================  ==========================  ==========================
+
+The clock report of run 13 reads core_clk at 334.2 to 375.3 ps at SS (skew 41.1 ps), 252.2 to 283.9 ps at TT (31.7 ps) and 205.0 to 232.1 ps at FF (27.1 ps). The SRAMs sit +27.7 to +31.9 ps from the register mean at SS and +26.9 ps at FF, cfg_clk +0.7 to +6.6 ps from core_clk, and the worst tree slew is 71.5 ps at SS with no pin over 80 ps. Hold buffers by class, from ``scripts/hold_buffers.tcl``: SRAM inputs 196 (+28.2 ps), bank read registers 1, port registers 1,127, scan paths 1,260 and other 677.
+
+The block is signed off at ``sce``. The spacing rounds took seven of the ECO's eight attempts, which leaves little room for a larger ECO.
