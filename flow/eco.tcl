@@ -16,8 +16,10 @@ open_stage $round_input {slow fast}
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 
-# The re-route moved hold by up to 7 ps and slew by 20 ps in the first full run, so repair
-# aims that far inside the limits.
+# The stage acts when hold is under the 6 ps that we aim at on the die, not only when it fails, since
+# the die's flat timing reads our hold a few ps worse than the block alone. The re-route moved hold by
+# up to 7 ps and slew by 20 ps in the first full run, so repair aims that far inside the limits.
+set hold_aim 6
 set hold_margin 10
 set slew_margin 10
 
@@ -35,7 +37,7 @@ proc read_parasitics {spef} {
 proc violations {} {
   set found [dict create \
     setup [expr {[sta::worst_slack_cmd max] < 0}] \
-    hold [expr {[sta::worst_slack_cmd min] < 0}] \
+    hold [expr {[sta::worst_slack_cmd min] < $::hold_aim * 1e-12}] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count]]
   puts "ECO violations: $found"
@@ -398,7 +400,7 @@ proc spacing_partners {attempt} {
 # meeting other held wires, and run 13's count went from 14 to 11 over two attempts.
 set routed $changed
 set pending $changed
-set attempts 8
+set attempts 12
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   write_text $build_dir/eco_reroute_nets.txt [join [dict keys $pending] "\n"]
   file delete $build_dir/eco_drc.rpt $build_dir/eco_reroute.odb

@@ -55,7 +55,11 @@ dict for {corner boxes} $pair_boxes {
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {[$left xMax] + $halo}] [$left yMin] [expr {[$right xMin] - $halo}] [$left yMax]
   set group [odb::dbGroup_create $region channel_$corner]
-  foreach inst [lsort -unique [dict get $members $corner]] { $group addInst $inst }
+  # Members go in by name. Sorted as object handles they followed the memory addresses of the
+  # session, and the group's order, and with it the layout after placement, changed from run to run.
+  foreach name [lsort -unique [lmap inst [dict get $members $corner] { $inst getName }]] {
+    $group addInst [$block findInst $name]
+  }
   puts "Channel $corner: [llength [$group getInsts]] cells"
 }
 

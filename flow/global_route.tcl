@@ -25,7 +25,12 @@ global_route -congestion_iterations 30 -congestion_report_file $build_dir/conges
 # inside the capacitance limit.
 set slew_margin 30
 set cap_margin 20
-set hold_margin 10
+
+# Hold at FF fell by 14.3 ps in run 12 and 13.8 ps in run 13 from this stage's estimate to the routed
+# extraction (+10.0 to -4.3 ps, +9.6 to -4.2 ps), and the routed layout then needed new hold buffers
+# and a re-route in the ECO. Repair here aims 20 ps inside hold, so that the routed layout lands near
+# 6 ps and the ECO's threshold swaps can finish it without new wires.
+set hold_margin 20
 estimate_parasitics -global_routing
 sram_clock_report "at global route"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
