@@ -137,6 +137,11 @@ signoff-function:
 signoff-early: $(BUILD)/placed.odb
 	signoff run signoff/sce.toml --early $(BUILD)/placed.odb -j 8
 
+# Stage databases of this build against another one, OTHER, as written DEF
+.PHONY: compare-builds
+compare-builds:
+	scripts/compare_builds.sh $(BUILD) $(OTHER)
+
 # Hold buffers of the final layout by the class of endpoint they protect
 .PHONY: hold-buffers
 hold-buffers: $(BUILD)/final.odb

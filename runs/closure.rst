@@ -309,3 +309,18 @@ DRC markers / routing violations           9 / 28                      0 / 0
 The clock report of run 13 reads core_clk at 334.2 to 375.3 ps at SS (skew 41.1 ps), 252.2 to 283.9 ps at TT (31.7 ps) and 205.0 to 232.1 ps at FF (27.1 ps). The SRAMs sit +27.7 to +31.9 ps from the register mean at SS and +26.9 ps at FF, cfg_clk +0.7 to +6.6 ps from core_clk, and the worst tree slew is 71.5 ps at SS with no pin over 80 ps. Hold buffers by class, from ``scripts/hold_buffers.tcl``: SRAM inputs 196 (+28.2 ps), bank read registers 1, port registers 1,127, scan paths 1,260 and other 677.
 
 The block is signed off at ``sce``. The spacing rounds took seven of the ECO's eight attempts, which leaves little room for a larger ECO.
+
+Repeatable layout
+-----------------
+
+A clean checkout of 59e8a0f, built from an empty folder, gave setup +4.3 ps and hold +9.75 ps at global route, where run 12 had given +10.6 and +10.0 ps and run 13 +1.0 and +9.6 ps from the same inputs at the same thread count. Its sign-off failed only on ``rebuilt``, since its views were not run 13's. Synthesis and the floorplan repeated exactly, and the global placement database was the first that differed.
+
+We ran the global placement stage twice from run 13's ``scan.odb``, side by side on eight threads each, and wrote each result as DEF. The logs matched line for line, and so did every cell position, in both runs and in run 13. What differed was the order of the members of the four channel groups. The stage collects the registers of each channel as object handles and sorted them with ``lsort -unique``, so the order followed the memory addresses of the session. Detailed placement legalizes the group members in that order, and after repair and detailed placement on each of the two databases 93 cells stood elsewhere::
+
+    $ scripts/compare_builds.sh a b
+    same   scan (257938 DEF lines)
+    differ global_place (852 DEF lines differ, 0 placed cells among them)
+    differ placed (1052 DEF lines differ, 93 placed cells among them)
+    Builds differ at 2 of 3 stages
+
+The stage now sorts the members by name and adds them by name (41e90a3). ``make compare-builds OTHER=folder`` writes each stage database of two build folders as DEF and names the stages that differ, and the output above is its failure on the two databases made before the fix.

@@ -36,6 +36,8 @@ The requirements estimate about 50,000 placed cells. Two lanes would come nearer
 
 `signoff` passed 29 checks and had nothing to judge for frozen, antenna, levels, faults and record (antenna because the kit has no antenna rules, record because the run wrote `runs/signoff.csv`). Its rebuilt check found the views in `views/` equal to the ones `make handoff` built, since we committed them while the run read them back and took that commit into the clone before its sign-off step. Of our own scripts, the scan shift (17 of 17), the four-state reset (56 of 56), the assertions (10 of 10), the slice cycle count, the floorplan check (12 of 12), the SLVT share, the hand-off read-back and the clock report at all six modes and corners passed.
 
+A clean checkout of this commit does not reproduce run 13. `make signoff` from an empty build folder gives **SIGNOFF FAIL** on `rebuilt`, because the layout it builds differs from run 13's and the committed views in `views/` are run 13's. A clean checkout of 59e8a0f failed the same way, with every other check passing (hold +3.8 ps at FF, setup +22.2 ps at SS). Release 1.1 is meant to end this, and until it lands the block is signed off only as run 13's layout.
+
 ## Release 1.0
 
 Release 1.0 is run 11's layout, built from commit 3484d32, whose views that commit holds. Run 13 is the first layout that `signoff` passed, and its views in `views/` are the ones `make handoff` builds from this checkout. `signoff run --release` has not been run on it yet. The release contains the RTL and testbench, the constraints of both modes, the flow from synthesis to GDS with its ECO stage, the sign-off configuration, and the hand-off views below. `make signoff` builds the block and runs the whole sign-off, and `make handoff` writes every view from the final layout into `build/sce/handoff` and reads them back (`make handoff-check`). `make views` copies the committed views into `views/`. `doc/integration.rst` gives what the die needs to place, clock, power and time the block.
@@ -56,7 +58,7 @@ Release 1.0 is not signed off, since run 11's clock report failed.
 - The ECO's re-route session still does not space its wires from the held ones by the corner rule. The stage's check after it found 14 such pairs in run 13, and the spacing rounds that follow needed seven of the stage's eight attempts, so a larger ECO could run out of them. The stage then says that violations stay, and sign-off would fail on them.
 - Setup at SS holds by 16.9 ps, still on the fold difference into the lanes' multiplicand registers. Duplicating the select register by lane is the next step if the margin must grow.
 - Global route left 9 pins within its 30% slew margin in run 13, the worst at 225.8 ps against the 224 ps target (25 in run 12). None of them ended over the 320 ps limit after routing.
-- Runs 12 and 13 placed the block differently from the same inputs at a fixed thread count. Synthesis and the floorplan repeated exactly, but the global placement database did not, and we did not find why. Setup at global route was +10.6 ps in run 12 and +1.0 ps in run 13.
+- Runs 12 and 13 placed the block differently from the same inputs at a fixed thread count. Two global placements from one database gave the same cell positions, but the channel groups took their members in the order of the session's memory addresses, and detailed placement then moved 93 cells (`make compare-builds`, `runs/closure.rst`, "Repeatable layout"). Members now go in by name. Two whole runs from a clean checkout with that fix have not been compared yet.
 - Repair in the ECO stage left three nets with their pins unchanged and no wire in run 12, and we did not find which step did it. The stage now routes such nets again and fails if any net of two pins or more is left without a wire.
 - The ECO's re-route session needs a special keep-out net to stay below M8. Neither `set_routing_layers` nor obstructions made after pin access kept the router off M8.
 - The timing models read the block better than it is at every port (`doc/integration.rst`), since they carry no port drivers, no derates and one clock-to-output arc for each output.
