@@ -92,7 +92,7 @@ scan-sim: $(BUILD)/final.odb
 HANDOFF_BUILD := $(BUILD)
 HANDOFF_VIEWS = $(HANDOFF_BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF_BUILD)/logs
-VIEW_FILES := sce.lef sce_SS.lib sce_FF.lib sce.func.sdc sce.shift.sdc
+VIEW_FILES := sce.lef sce_SS_late.lib sce_SS_early.lib sce_FF_late.lib sce_FF_early.lib sce.func.sdc sce.shift.sdc
 
 .PHONY: handoff-check views
 
@@ -101,39 +101,60 @@ define view_session
 	  || { tail -20 $(HANDOFF_LOGS)/handoff_$(2).log; exit 1; }
 endef
 
+# Port figures of the final layout at SS and FF, the two sessions side by side
+define block_figures
+	pids=; for corner in SS FF; do \
+	  { BUILD_DIR=$(HANDOFF_BUILD) VIEW_DIR=$(HANDOFF_VIEWS) READ_SIDE=block VIEW_CORNER=$$corner \
+	      $(OPENROAD) scripts/read_views.tcl > $(HANDOFF_LOGS)/read_views_block_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/read_views_block_$$corner.log; exit 1; }; } & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	grep -h "^Block" $(HANDOFF_LOGS)/read_views_block_SS.log $(HANDOFF_LOGS)/read_views_block_FF.log
+endef
+
+# The models come in two steps. write_timing_model gives each arc its shape, and the calibration then
+# moves each port's arcs onto the final layout's figures, once for late and once for early analysis.
 handoff: $(HANDOFF_BUILD)/final.odb
 	@mkdir -p $(HANDOFF_LOGS)
 	$(call view_session,VIEW=layout,layout)
-	$(call view_session,VIEW=model VIEW_CORNER=SS,model_SS)
-	$(call view_session,VIEW=model VIEW_CORNER=FF,model_FF)
 	$(call view_session,VIEW=latency VIEW_MODE=func VIEW_CORNER=SS,latency_func_SS)
 	$(call view_session,VIEW=latency VIEW_MODE=func VIEW_CORNER=FF,latency_func_FF)
 	$(call view_session,VIEW=latency VIEW_MODE=shift VIEW_CORNER=SS,latency_shift_SS)
 	$(call view_session,VIEW=latency VIEW_MODE=shift VIEW_CORNER=FF,latency_shift_FF)
 	$(call view_session,VIEW=constraints,constraints)
 	grep -h "^Latency" $(HANDOFF_LOGS)/handoff_latency_*.log
+	$(call view_session,VIEW=model VIEW_CORNER=SS,model_SS)
+	$(call view_session,VIEW=model VIEW_CORNER=FF,model_FF)
+	$(block_figures)
+	VIEW_DIR=$(HANDOFF_VIEWS) READ_SIDE=model $(OPENROAD) scripts/read_views.tcl > $(HANDOFF_LOGS)/read_views_model.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/read_views_model.log; exit 1; }
+	$(call view_session,VIEW=calibrate VIEW_CORNER=SS,calibrate_SS)
+	$(call view_session,VIEW=calibrate VIEW_CORNER=FF,calibrate_FF)
+	grep -h "^Calibration" $(HANDOFF_LOGS)/handoff_calibrate_SS.log $(HANDOFF_LOGS)/handoff_calibrate_FF.log
 	ls -l $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-check HANDOFF_BUILD=$(HANDOFF_BUILD)
 
 # Read-back of the views
-# The block's own port timing comes first, one session a corner. The views are then read in a
-# session that knows nothing of the build, once as they are and once with a pin taken out of the
-# abstract, which must fail. VIEW_PLAIN=1 times the block's side without drivers and derates.
-PLAIN_SUFFIX = $(if $(VIEW_PLAIN),_plain)
-
+# The block's own port figures come first. The views are then read in a session that knows nothing
+# of the build, and the models' port figures must meet the block's at every port. Two more reads
+# must fail, one with a pin taken out of the abstract and one with res_valid's late arc in the SS
+# late model 20 ps short.
 handoff-check:
-	for corner in SS FF; do \
-	  BUILD_DIR=$(HANDOFF_BUILD) VIEW_DIR=$(HANDOFF_VIEWS) VIEW_PLAIN=$(VIEW_PLAIN) READ_SIDE=block VIEW_CORNER=$$corner \
-	    $(OPENROAD) scripts/read_views.tcl > $(HANDOFF_LOGS)/read_views_block$(PLAIN_SUFFIX)_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_LOGS)/read_views_block$(PLAIN_SUFFIX)_$$corner.log; exit 1; }; \
-	done
-	VIEW_DIR=$(HANDOFF_VIEWS) VIEW_PLAIN=$(VIEW_PLAIN) $(OPENROAD) scripts/read_views.tcl > $(HANDOFF_LOGS)/read_views$(PLAIN_SUFFIX).log 2>&1; \
-	  status=$$?; grep -E "^(FAIL|Read-back|Ports|Pins|Input|Output|  )" $(HANDOFF_LOGS)/read_views$(PLAIN_SUFFIX).log; exit $$status
+	@mkdir -p $(HANDOFF_LOGS)
+	$(block_figures)
+	VIEW_DIR=$(HANDOFF_VIEWS) $(OPENROAD) scripts/read_views.tcl > $(HANDOFF_LOGS)/read_views.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|Read-back|Ports|Pins|Port figures|  )" $(HANDOFF_LOGS)/read_views.log; exit $$status
 	VIEW_DIR=$(HANDOFF_VIEWS) VIEW_DROP_PIN=res_last $(OPENROAD) scripts/read_views.tcl \
 	  > $(HANDOFF_LOGS)/read_views_dropped.log 2>&1; \
 	  status=$$?; grep -E "^(FAIL|Read-back)" $(HANDOFF_LOGS)/read_views_dropped.log; \
 	  if [ $$status -eq 0 ] || ! grep -q "^FAIL res_last has no pin in the abstract" $(HANDOFF_LOGS)/read_views_dropped.log; then \
 	    echo "FAIL the read-back let an abstract without res_last pass"; exit 1; \
+	  fi
+	VIEW_DIR=$(HANDOFF_VIEWS) VIEW_SHORTEN=res_valid $(OPENROAD) scripts/read_views.tcl \
+	  > $(HANDOFF_LOGS)/read_views_shortened.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|Read-back)" $(HANDOFF_LOGS)/read_views_shortened.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL res_valid late output at SS: .* optimistic$$" $(HANDOFF_LOGS)/read_views_shortened.log; then \
+	    echo "FAIL the read-back let an SS late model with res_valid 20 ps early pass"; exit 1; \
 	  fi
 
 # Committed copies of the views. GDS, netlist and SPEF stay in the build.

@@ -110,23 +110,24 @@ print(layout.dbu)
   write_spef $view_dir/$design.spef
 }
 
-# Timing model at one corner
+# Timing model at one corner, as write_timing_model gives it
 if {$view eq "model"} {
   set corner $::env(VIEW_CORNER)
   read_corner $corner $view_dir/$design.spef
 
   # The model leaves out the port driver, because write_timing_model counts the clock port's
-  # driving cell into every arc and the die would then read our hold as better than it is.
+  # driving cell into every arc. The die's own drivers take its place, and the calibration below
+  # counts them in.
   set constraints [read_text constraints/func.sdc]
   set drivers [regsub -all -line {^set_driving_cell .*$} $constraints {} constraints]
   if {$drivers == 0} { error "constraints/func.sdc sets no driving cell to leave out" }
   write_text $work_dir/model_func_$corner.sdc $constraints
   read_sdc $work_dir/model_func_$corner.sdc
-  write_timing_model -library_name ${design}_$corner -cell_name $design $work_dir/model_$corner.lib
+  write_timing_model -library_name ${design}_$corner -cell_name $design $work_dir/model_raw_$corner.lib
 
   # The writer gives the area of the instances, with no semicolon, and the supply pins as plain
   # inputs. We give the outline's area and make the supplies power pins.
-  set model [read_text $work_dir/model_$corner.lib]
+  set model [read_text $work_dir/model_raw_$corner.lib]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -142,8 +143,108 @@ if {$view eq "model"} {
     if {[string first $plain $model] < 0} { error "model has no plain $pin pin to make a supply" }
     set model [string map [list $plain $supply] $model]
   }
-  write_text $view_dir/${design}_$corner.lib \
-    "/* $design timing model in func mode at $corner, written by flow/handoff.tcl without the port drivers */\n$model"
+  write_text $work_dir/model_$corner.lib $model
+}
+
+# Models for late and early analysis at one corner
+# Each port's arcs keep the shape that write_timing_model gave them and move by the difference
+# between the block's figure and the unmoved model's, both timed under the die's drivers and
+# derates by scripts/read_views.tcl, plus half a picosecond so that rounding cannot make a model
+# optimistic. Clock to output is a cell delay, so a move of d shifts the late figure by d times the
+# late cell derate and the early figure by d times the early one. Setup and hold are checks, which
+# the derates leave alone.
+proc move_arcs {pin types delta} {
+  set lines {}
+  set moved 0
+  foreach line [split $pin \n] {
+    if {[regexp {^\s+timing\(\) \{$} $line]} { set type "" }
+    regexp {^\s+timing_type : (\w+);} $line -> type
+    regexp {^\s+(\w+)\([^)]*\) \{$} $line -> group
+    if {[info exists type] && $type in $types && $group in {cell_rise cell_fall rise_constraint fall_constraint}
+        && [string match "*values(*" $line]} {
+      if {![regexp {^(\s+values\(")([^"]+)("\);)$} $line -> head values tail]} { error "table over several lines: $line" }
+      set line $head[join [lmap value [split $values ,] { format %.5f [expr {$value + $delta}] }] ,]$tail
+      incr moved
+    }
+    lappend lines $line
+  }
+  if {!$moved} { error "no arc of type [join $types " or "] to move in [lindex $lines 1]" }
+  return [join $lines \n]
+}
+
+if {$view eq "calibrate"} {
+  set corner $::env(VIEW_CORNER)
+  set margin 0.5
+  set block [read_text $view_dir/check/block_$corner.tcl]
+  set unmoved [read_text $view_dir/check/model_unmoved_$corner.tcl]
+
+  set derates {}
+  foreach line [split [read_text $view_dir/$design.func.sdc] \n] {
+    if {[regexp {^set_timing_derate -(early|late) -cell_delay ([0-9.]+)$} $line -> analysis derate]} {
+      dict set derates $analysis $derate
+    }
+    if {[regexp {^set_timing_derate .*-cell_check} $line]} { error "the func view derates checks, which the calibration leaves out" }
+  }
+  if {[dict size $derates] != 2} { error "the func view lacks a global early or late cell derate" }
+
+  set model [read_text $work_dir/model_$corner.lib]
+  set pins {}
+  set start 0
+  while {[regexp -start $start -indices {\n    pin\("([^"]+)"\) \{\n} $model found name]} {
+    set end [string first "\n    \}\n" $model [lindex $found 1]]
+    dict set pins [string range $model {*}$name] [list [lindex $found 0] $end]
+    set start $end
+  }
+
+  set moves {}
+  dict for {port figures} $block {
+    if {![dict exists $pins $port]} { error "$port has figures in the block and no pin in the model" }
+    dict for {figure value} $figures {
+      if {![dict exists $unmoved $port $figure]} { error "$port has a $figure figure in the block and none in the unmoved model" }
+      set gap [expr {$value - [dict get $unmoved $port $figure]}]
+      switch $figure {
+        setup - hold { dict set moves $port $figure [expr {$gap + $margin}] }
+        late { dict set moves $port late [expr {($gap + $margin) / [dict get $derates late]}] }
+        early { dict set moves $port early [expr {($gap - $margin) / [dict get $derates early]}] }
+      }
+    }
+  }
+
+  foreach analysis {late early} {
+    set moved $model
+    # Last pin first, so that the offsets of the others still hold
+    set order [lsort -integer -decreasing -index 1 [lmap port [dict keys $moves] { list $port {*}[dict get $pins $port] }]]
+    foreach found $order {
+      lassign $found port first last
+      set pin [string range $model $first $last]
+      dict for {figure delta} [dict get $moves $port] {
+        switch $figure {
+          setup { set pin [move_arcs $pin {setup_rising setup_falling} $delta] }
+          hold { set pin [move_arcs $pin {hold_rising hold_falling} $delta] }
+          late - early {
+            if {$figure eq $analysis} { set pin [move_arcs $pin {rising_edge falling_edge} $delta] }
+          }
+        }
+      }
+      set moved [string replace $moved $first $last $pin]
+    }
+    if {![regsub {\nlibrary \(\w+\) \{\n} "\n$moved" "\nlibrary (${design}_${corner}_$analysis) \{\n" moved]} {
+      error "model has no library name to replace"
+    }
+    set note "/* $design timing model for $analysis analysis in func mode at $corner, written by flow/handoff.tcl\n"
+    append note "   from write_timing_model, each port's arcs moved onto the final layout's figures under the die's drivers and derates */\n"
+    write_text $view_dir/${design}_${corner}_$analysis.lib $note[string trimleft $moved \n]
+  }
+
+  # Sign-off compares every sce_*.lib of this folder with views/, so the single model of a hand-off
+  # before the calibration must not stay beside the new ones.
+  file delete $view_dir/${design}_$corner.lib
+
+  foreach figure {setup hold late early} {
+    set deltas [lmap port [dict keys $moves] { if {![dict exists $moves $port $figure]} continue; dict get $moves $port $figure }]
+    puts [format "Calibration %s %s: %d ports, arcs moved by %.1f to %.1f ps" $corner $figure [llength $deltas] \
+      [tcl::mathfunc::min {*}$deltas] [tcl::mathfunc::max {*}$deltas]]
+  }
 }
 
 # Clock arrivals that the port budgets of one mode count from, at one corner
