@@ -165,44 +165,57 @@ File                    View
 ``sce.lef``             abstract
 ``sce.v``               netlist of the final layout, without fill and tap cells
 ``sce.spef``            parasitics of the final layout
-``sce_SS.lib``          timing model in func mode at SS, 0.63 V, 100 C
-``sce_FF.lib``          timing model in func mode at FF, 0.77 V, 0 C
+``sce_SS_late.lib``     timing model in func mode for late analysis at SS, 0.63 V, 100 C
+``sce_SS_early.lib``    timing model in func mode for early analysis at SS
+``sce_FF_late.lib``     timing model in func mode for late analysis at FF, 0.77 V, 0 C
+``sce_FF_early.lib``    timing model in func mode for early analysis at FF
 ``sce.func.sdc``        standalone constraints in func mode
 ``sce.shift.sdc``       standalone constraints in shift mode
 ======================  =================================================================
 
+The die reads the late model of a corner with ``read_liberty -max`` and the early one with ``read_liberty -min``. Both models carry the same setup and hold at every input. They differ in the clock-to-output arcs, which give the latest output in the late model and the earliest in the early one, so the die's hold check on paths from our outputs reads an arc of its own. The models are calibrated for the ports' neighbours that ``sce.func.sdc`` assumes, a BUFx4 driving every input and 4 fF on every output, and for its 5% derates.
+
 The abstract comes from ``write_abstract_lef -bloat_occupied_layers``, which covers each layer that the block uses as a whole. Without that option the writer draws about 82,000 wire and implant rectangles as obstructions and leaves gaps between them that the die's router could use. The bloated abstract covers the keep-out as well and carries the implant layers, so the hand-off script cuts the keep-out out of M1 to M4 and keeps only M1 to M7.
 
-The platform's extraction rules have one RC corner, so there is one SPEF, and every timing corner reads it. The models are written without the port drivers of the constraints, because the model writer would count the clock port's driving cell into every arc and the die would read the block's hold as better than it is. The writer gives the area of the instances, 21,491.7 um2 for run 9, and the supplies as plain inputs, so the script sets the area to the outline's and makes VDD and VSS power pins. The constraints hold no path of the build machine and call no helper.
+The platform's extraction rules have one RC corner, so there is one SPEF, and every timing corner reads it. The constraints hold no path of the build machine and call no helper.
+
+The models begin as ``write_timing_model`` output at one corner, written without the port drivers of the constraints because the writer would count the clock port's driving cell into every arc. The writer gives the area of the instances, 21,491.7 um2 for run 9, and the supplies as plain inputs, so the script sets the area to the outline's and makes VDD and VSS power pins. The written arcs have the right shape but carry none of the 5% derates, and each output has only one clock-to-output arc, from the late paths. We therefore calibrate them. ``make handoff`` times every port of the final layout and of the written model under the die's drivers and derates, and moves each port's arcs by the difference between the two and 0.5 ps more towards the safe side. A setup or hold arc moves by exactly that. A clock-to-output arc is a cell delay that the die derates, so its move is divided by 1.05 in the late model and by 0.95 in the early one. The table gives the moves in run 13's hand-off.
+
+=============  ========================  ========================
+Arcs           SS, ps                    FF, ps
+=============  ========================  ========================
+Setup          +21.9 to +35.5            +13.0 to +19.8
+Hold           +20.8 to +26.0            +12.4 to +16.0
+Late output    -7.5 to -4.8              -3.4 to -2.8
+Early output   -33.4 to -20.0            -16.9 to -11.7
+=============  ========================  ========================
 
 Timing models against the block
 -------------------------------
 
-``make handoff-check`` reads the abstract, both models and a top with one ``sce`` instance in a session that knows nothing of the build, and checks every port for its pin, its direction and its arcs. It then sets every budget to zero and puts each model's port figures beside the final layout's own, timed with the same constraints as in sign-off. The table gives the worst port of each interface in run 13's hand-off. Setup and hold are those of the inputs against the clock edge at the clock port, and the clock-to-output figures are those of the outputs at 4 fF.
+``make handoff-check`` reads the abstract, the four models and a top with one ``sce`` instance in a session that knows nothing of the build, and checks every port for its pin, its direction and its arcs. It then times the models with every budget at zero under the die's drivers and derates, which are the BUFx4 driving cell on every input, the 4 fF load on every output and the 5% derates of ``sce.func.sdc``. It compares them port by port with the final layout's own figures, timed with ``sce.func.sdc`` itself at both corners. Setup and hold are those of the inputs against the clock edge at the clock port, and the outputs' figures are clock to output.
+
+A model must not read the block better than it is at any port bit, so its setup and hold must be no smaller than the block's, its late output no earlier and its early output no later. It must also be no more than 10 ps worse. The check fails with a line that names the port, the corner and the figure wherever a model breaks either rule, and it prints the worst port of each interface. The table gives those figures for run 13's layout.
 
 ===========  ======  ===============  ===============  ===============  ================
 Interface    Corner  Setup, ps        Hold, ps         Late output, ps  Early output, ps
                      model / block    model / block    model / block    model / block
 ===========  ======  ===============  ===============  ===============  ================
-Stream       SS      5.4 / 43.8       225.5 / 242.4    640.3 / 668.3    633.1 / 579.3
-Challenge    SS      26.5 / 57.7      232.5 / 254.4    602.8 / 629.6    601.1 / 546.7
-Result       SS      1.4 / 31.5       232.5 / 254.8    576.0 / 602.2    452.5 / 408.6
-AXI4-Lite    SS      62.1 / 96.2      234.6 / 259.1    505.3 / 526.0    446.7 / 408.5
-Scan         SS      -134.3 / -109.0  243.2 / 267.4    604.9 / 632.3    484.8 / 439.5
-Stream       FF      -19.9 / 1.1      153.9 / 168.0    381.8 / 398.9    378.7 / 346.7
-Challenge    FF      -28.1 / -10.7    156.3 / 169.2    347.1 / 362.1    343.7 / 313.9
-Result       FF      -6.4 / 12.8      147.3 / 160.6    325.1 / 339.3    268.3 / 243.3
-AXI4-Lite    FF      -21.6 / -2.8     167.7 / 181.7    297.7 / 310.6    271.5 / 248.2
-Scan         FF      -108.8 / -94.4   154.0 / 168.0    351.6 / 367.0    285.4 / 259.7
+Stream       SS      44.3 / 43.8      242.9 / 242.4    668.8 / 668.3    578.8 / 579.3
+Challenge    SS      58.2 / 57.7      254.9 / 254.4    630.1 / 629.6    546.2 / 546.7
+Result       SS      32.0 / 31.5      255.3 / 254.8    602.7 / 602.2    408.1 / 408.6
+AXI4-Lite    SS      96.7 / 96.2      259.6 / 259.1    526.5 / 526.0    408.0 / 408.5
+Scan         SS      -108.5 / -109.0  267.9 / 267.4    632.8 / 632.3    439.0 / 439.5
+Stream       FF      1.6 / 1.1        168.5 / 168.0    399.4 / 398.9    346.2 / 346.7
+Challenge    FF      -10.2 / -10.7    169.7 / 169.2    362.6 / 362.1    313.4 / 313.9
+Result       FF      13.3 / 12.8      161.1 / 160.6    339.8 / 339.3    242.8 / 243.3
+AXI4-Lite    FF      -2.3 / -2.8      182.2 / 181.7    311.1 / 310.6    247.7 / 248.2
+Scan         FF      -93.9 / -94.4    168.5 / 168.0    367.5 / 367.0    259.2 / 259.7
 ===========  ======  ===============  ===============  ===============  ================
 
-The models read the block better than it is on every port. Port by port, they give input setup 21.4 to 38.5 ps and input hold 17.0 to 25.2 ps short at SS, and 12.6 to 21.0 ps and 12.5 to 15.9 ps at FF. They give the latest output 18.9 to 28.0 ps early and the earliest output 38.3 to 54.4 ps late at SS, and 11.8 to 17.2 ps and 23.1 to 32.0 ps at FF. Three things make the gap.
+All 2,604 figures of the 651 timed ports at the two corners lie 0.5 ps on the safe side of the block's, which is the calibration's margin, so no port is optimistic and none is more than 0.5 ps pessimistic. The reset pins have setup arcs in the models, while the block bounds them by a maximum delay of one core period with no hold check, so the check has no block figure to hold them against and lists them apart.
 
-- The block's side has a BUFx4 driving every input, the clock ports too, and the models have none. The die's own drivers take that place in its timing run.
-- The models carry none of the 5% derates of the constraints. With the drivers and the derates left out of the block's side as well (``make handoff-check VIEW_PLAIN=1``), every input figure of the models equalled the block's to 0.1 ps in run 9's hand-off. That comparison was not repeated for runs 11 to 13.
-- Each output has one clock-to-output arc, from the late paths, and the die's hold check reads that arc too. Even without drivers and derates the block's earliest output came 23 to 36 ps before the arc at SS and 13 to 19 ps before it at FF in run 9's hand-off.
-
-Until the models carry the derates and an early arc, the die keeps the gaps above as margin on the paths to and from the block, or times those paths with the block's own figures. The reset pins have setup arcs in the models, while the block bounds them by a maximum delay of one core period with no hold check.
+Two more reads must fail, or ``make handoff-check`` fails. One reads an abstract without ``res_last``. The other reads a copy of the SS late model in which ``res_valid``'s clock-to-output arc is 20 ps short, and it stops with ``FAIL res_valid late output at SS: model 581.7 ps, block 602.2 ps, 20.50 ps optimistic``. The whole check takes about four minutes, most of it in timing the final layout at both corners side by side.
 
 SRAM layout
 -----------

@@ -46,7 +46,7 @@ Release 1.0 is run 11's layout, built from commit 3484d32, whose views that comm
 | abstract | `sce.lef` | `views/` |
 | netlist of the final layout | `sce.v` | build only |
 | parasitics, one RC corner | `sce.spef` | build only |
-| timing models in func mode | `sce_SS.lib`, `sce_FF.lib` | `views/` |
+| timing models in func mode, for late and for early analysis | `sce_SS_late.lib`, `sce_SS_early.lib`, `sce_FF_late.lib`, `sce_FF_early.lib` | `views/` |
 | standalone constraints | `sce.func.sdc`, `sce.shift.sdc` | `views/` |
 
 Release 1.0 is not signed off, since run 11's clock report failed.
