@@ -178,6 +178,7 @@ if {$view eq "calibrate"} {
   set block [read_text $view_dir/check/block_$corner.tcl]
   set unmoved [read_text $view_dir/check/model_unmoved_$corner.tcl]
 
+  # Cell derates of the die
   set derates {}
   foreach line [split [read_text $view_dir/$design.func.sdc] \n] {
     if {[regexp {^set_timing_derate -(early|late) -cell_delay ([0-9.]+)$} $line -> analysis derate]} {
@@ -187,6 +188,7 @@ if {$view eq "calibrate"} {
   }
   if {[dict size $derates] != 2} { error "the func view lacks a global early or late cell derate" }
 
+  # Pins of the unmoved model
   set model [read_text $work_dir/model_$corner.lib]
   set pins {}
   set start 0
@@ -196,6 +198,7 @@ if {$view eq "calibrate"} {
     set start $end
   }
 
+  # Moves by port
   set moves {}
   dict for {port figures} $block {
     if {![dict exists $pins $port]} { error "$port has figures in the block and no pin in the model" }
@@ -210,6 +213,7 @@ if {$view eq "calibrate"} {
     }
   }
 
+  # One model for each analysis
   foreach analysis {late early} {
     set moved $model
     # Last pin first, so that the offsets of the others still hold

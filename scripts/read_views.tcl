@@ -516,7 +516,11 @@ foreach corner $corners {
     }
   }
 }
-write_text $check_dir/port_figures.txt \
+# Port by port, in a file of each read so that the self-tests keep the plain one
+set figures_file port_figures
+if {[info exists ::env(VIEW_DROP_PIN)]} { append figures_file _without_pin }
+if {[info exists ::env(VIEW_SHORTEN)]} { append figures_file _shortened }
+write_text $check_dir/$figures_file.txt \
   "[format "%-20s %-3s %-6s %9s %9s %7s" Port "" Figure Model Block Gap]\n[join $rows \n]\n"
 
 puts "Port figures in ps under the die's drivers and derates, the worst port of each interface\
