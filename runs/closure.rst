@@ -324,3 +324,19 @@ We ran the global placement stage twice from run 13's ``scan.odb``, side by side
     Builds differ at 2 of 3 stages
 
 The stage now sorts the members by name and adds them by name (41e90a3). ``make compare-builds OTHER=folder`` writes each stage database of two build folders as DEF and names the stages that differ, and the output above is its failure on the two databases made before the fix.
+
+Two whole runs of 41e90a3 from clean clones, run 14 and a second clone beside it that stopped after global route, then gave equal DEF at every stage from the floorplan to global route::
+
+    $ make compare-builds OTHER=...
+    same   floorplan (150412 DEF lines)
+    same   pdn (251809 DEF lines)
+    same   scan (257938 DEF lines)
+    same   global_place (261461 DEF lines)
+    same   repair (262791 DEF lines)
+    same   placed (262896 DEF lines)
+    same   stitched (276807 DEF lines)
+    same   cts (269759 DEF lines)
+    same   global_route (280935 DEF lines)
+    Builds equal at all 9 stages
+
+Every database up to the clock trees was equal byte for byte as well. The two global route databases were not. Their route guides, in the order that the database keeps them, and the preferred access point of every pin were equal, so the bytes that differ hold something that DEF does not carry, and we have not found what. Both logs differ only in the router's run times.

@@ -45,42 +45,42 @@ set_load 4 [all_outputs]
 # The budgets count from each clock's arrival at the register nearest its mean. So every figure
 # below adds that arrival to an input's budget or takes it from an output's, the late arrival
 # at SS in a -max figure and the early one at FF in a -min figure.
-# core_clk reaches that register 353.2 ps late at SS and 190.5 ps early at FF.
-# cfg_clk reaches that register 355.6 ps late at SS and 199.1 ps early at FF.
+# core_clk reaches that register 358.7 ps late at SS and 194.0 ps early at FF.
+# cfg_clk reaches that register 356.7 ps late at SS and 199.9 ps early at FF.
 
 # Stream
-set_input_delay -clock core_clk -max 753.2 [get_ports {strm_data[*] strm_valid}]
-set_input_delay -clock core_clk -min 190.5 [get_ports {strm_data[*] strm_valid}]
-set_output_delay -clock core_clk -max 46.8 [get_ports strm_ready]
-set_output_delay -clock core_clk -min -190.5 [get_ports strm_ready]
+set_input_delay -clock core_clk -max 758.7 [get_ports {strm_data[*] strm_valid}]
+set_input_delay -clock core_clk -min 194.0 [get_ports {strm_data[*] strm_valid}]
+set_output_delay -clock core_clk -max 41.3 [get_ports strm_ready]
+set_output_delay -clock core_clk -min -194.0 [get_ports strm_ready]
 
 # Challenge
-set_input_delay -clock core_clk -max 708.2 [get_ports {chal_data[*] chal_valid}]
-set_input_delay -clock core_clk -min 190.5 [get_ports {chal_data[*] chal_valid}]
-set_output_delay -clock core_clk -max 1.8 [get_ports chal_ready]
-set_output_delay -clock core_clk -min -190.5 [get_ports chal_ready]
+set_input_delay -clock core_clk -max 713.7 [get_ports {chal_data[*] chal_valid}]
+set_input_delay -clock core_clk -min 194.0 [get_ports {chal_data[*] chal_valid}]
+set_output_delay -clock core_clk -max -3.7 [get_ports chal_ready]
+set_output_delay -clock core_clk -min -194.0 [get_ports chal_ready]
 
 # Result
-set_output_delay -clock core_clk -max 91.8 [get_ports {res_data[*] res_valid res_last}]
-set_output_delay -clock core_clk -min -190.5 [get_ports {res_data[*] res_valid res_last}]
-set_input_delay -clock core_clk -max 798.2 [get_ports res_ready]
-set_input_delay -clock core_clk -min 190.5 [get_ports res_ready]
+set_output_delay -clock core_clk -max 86.3 [get_ports {res_data[*] res_valid res_last}]
+set_output_delay -clock core_clk -min -194.0 [get_ports {res_data[*] res_valid res_last}]
+set_input_delay -clock core_clk -max 803.7 [get_ports res_ready]
+set_input_delay -clock core_clk -min 194.0 [get_ports res_ready]
 
 # AXI4-Lite
-set_input_delay -clock cfg_clk -max 1245.6 [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid axil_bready
+set_input_delay -clock cfg_clk -max 1246.7 [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid axil_bready
   axil_araddr[*] axil_arvalid axil_rready}]
-set_input_delay -clock cfg_clk -min 199.1 [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid axil_bready
+set_input_delay -clock cfg_clk -min 199.9 [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid axil_bready
   axil_araddr[*] axil_arvalid axil_rready}]
-set_output_delay -clock cfg_clk -max 534.4 [get_ports {axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready
+set_output_delay -clock cfg_clk -max 533.3 [get_ports {axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready
   axil_rdata[*] axil_rresp[*] axil_rvalid}]
-set_output_delay -clock cfg_clk -min -199.1 [get_ports {axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready
+set_output_delay -clock cfg_clk -min -199.9 [get_ports {axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready
   axil_rdata[*] axil_rresp[*] axil_rvalid}]
 
 # Scan ports, idle in this mode but still given half a core period
-set_input_delay -clock core_clk -max 797.2 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -min 190.5 [get_ports {scan_in[*]}]
-set_output_delay -clock core_clk -max 90.8 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -190.5 [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -max 802.7 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 194.0 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk -max 85.3 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -194.0 [get_ports {scan_out[*]}]
 
 # Resets
 # core_rst_n may change at any time at the pin and passes a two-stage synchronizer,

@@ -43,28 +43,28 @@ set_load 4 [all_outputs]
 # The budgets count from each clock's arrival at the register nearest its mean. So every figure
 # below adds that arrival to an input's budget or takes it from an output's, the late arrival
 # at SS in a -max figure and the early one at FF in a -min figure.
-# core_clk reaches that register 352.9 ps late at SS and 191.7 ps early at FF.
-# cfg_clk reaches that register 355.6 ps late at SS and 199.1 ps early at FF.
+# core_clk reaches that register 355.7 ps late at SS and 193.2 ps early at FF.
+# cfg_clk reaches that register 356.7 ps late at SS and 199.9 ps early at FF.
 
 # Scan ports, half a shift period each way
-set_input_delay -clock core_clk -max 2852.9 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -min 191.7 [get_ports {scan_in[*]}]
-set_output_delay -clock core_clk -max 2147.1 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -191.7 [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -max 2855.7 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 193.2 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk -max 2144.3 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -193.2 [get_ports {scan_out[*]}]
 
 # Functional ports, held by the neighbours' own scan, half a shift period each way
-set_input_delay -clock core_clk -max 2852.9 [get_ports {strm_data[*] strm_valid chal_data[*] chal_valid res_ready}]
-set_input_delay -clock core_clk -min 191.7 [get_ports {strm_data[*] strm_valid chal_data[*] chal_valid res_ready}]
-set_output_delay -clock core_clk -max 2147.1 [get_ports {strm_ready chal_ready res_data[*] res_valid res_last}]
-set_output_delay -clock core_clk -min -191.7 [get_ports {strm_ready chal_ready res_data[*] res_valid res_last}]
+set_input_delay -clock core_clk -max 2855.7 [get_ports {strm_data[*] strm_valid chal_data[*] chal_valid res_ready}]
+set_input_delay -clock core_clk -min 193.2 [get_ports {strm_data[*] strm_valid chal_data[*] chal_valid res_ready}]
+set_output_delay -clock core_clk -max 2144.3 [get_ports {strm_ready chal_ready res_data[*] res_valid res_last}]
+set_output_delay -clock core_clk -min -193.2 [get_ports {strm_ready chal_ready res_data[*] res_valid res_last}]
 
-set_input_delay -clock cfg_clk -max 2855.6 [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid axil_bready
+set_input_delay -clock cfg_clk -max 2856.7 [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid axil_bready
   axil_araddr[*] axil_arvalid axil_rready}]
-set_input_delay -clock cfg_clk -min 199.1 [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid axil_bready
+set_input_delay -clock cfg_clk -min 199.9 [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid axil_bready
   axil_araddr[*] axil_arvalid axil_rready}]
-set_output_delay -clock cfg_clk -max 2144.4 [get_ports {axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready
+set_output_delay -clock cfg_clk -max 2143.3 [get_ports {axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready
   axil_rdata[*] axil_rresp[*] axil_rvalid}]
-set_output_delay -clock cfg_clk -min -199.1 [get_ports {axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready
+set_output_delay -clock cfg_clk -min -199.9 [get_ports {axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready
   axil_rdata[*] axil_rresp[*] axil_rvalid}]
 
 # Resets
