@@ -3,12 +3,12 @@ Hesdin-SCE integration notes
 
 Each ``sce`` engine is one flat ASAP7 block of 207.954 x 218.160 um that runs at 1.125 GHz and holds eight ``fakeram_256x128`` SRAMs. These notes give what the die needs to place the block, clock it, power it and time it. The engine's ports and registers are specified in the Hesdin-SCE interface specification.
 
-Every figure below names the run that made it. Run 13 is the whole sign-off of the block rebuilt from a clean checkout, recorded in the run record Closure of slew, clock trees and hold, section Run 13. Figures marked "run 13 hand-off" come from ``make handoff`` on run 13's final layout. A few comparisons were made only on run 9's layout, recorded in the run record First full pass to GDS, and say so.
+Every figure below names the run that made it. Run 14 is the whole sign-off of the block rebuilt from a clean checkout, recorded in the run record Closure of slew, clock trees and hold, section Run 14. Figures marked "run 14 hand-off" come from ``make handoff`` on run 14's final layout. A few comparisons were made only on run 9's layout, recorded in the run record First full pass to GDS, and say so.
 
 Outline and pins
 ----------------
 
-The outline is 207.954 x 218.160 um (45,367.2 um2), with its origin at the lower left. Every signal pin sits on the edge of the outline, on M5 on the north and south edges and on M4 or M6 on the east and west edges. Buses on the east and west edges take M4 and M6 in turn. The LEF abstract gives each pin's place along its edge. The table comes from the abstract of the run 13 hand-off, which equals those of runs 11 and 12.
+The outline is 207.954 x 218.160 um (45,367.2 um2), with its origin at the lower left. Every signal pin sits on the edge of the outline, on M5 on the north and south edges and on M4 or M6 on the east and west edges. Buses on the east and west edges take M4 and M6 in turn. The LEF abstract gives each pin's place along its edge. The table comes from the abstract of the run 14 hand-off, which equals those of runs 11 to 13.
 
 ==================  =========  ======  =========
 Port                Direction  Edge    Layer
@@ -63,18 +63,18 @@ Clocks
 
 core_clk runs at 1.125 GHz (888.9 ps). cfg_clk is core_clk divided by two, made by a synchronous divider on the die, and must rise with every second rising edge of core_clk. The block's constraints declare cfg_clk a generated clock of core_clk at the cfg_clk port, and every path between the two domains is timed as a single-cycle path of 888.9 ps. There is no synchronizer between them.
 
-The table gives the insertion delay from each clock port to the block's registers. The range is the latest arrival at each register's clock pin, from run 13's clock report. The mean arrival lies midway between early and late, and the port budgets count from it. The port-register skew is the largest distance of a register on a port path from that mean. The mean and the skew come from run 13's sign-off, which holds the skew to 5% of the clock's period (44.4 ps for core_clk, 88.9 ps for cfg_clk). In all of these a BUFx4 of the kit drives each clock port.
+The table gives the insertion delay from each clock port to the block's registers. The range is the latest arrival at each register's clock pin, from run 14's clock report. The mean arrival lies midway between early and late, and the port budgets count from it. The port-register skew is the largest distance of a register on a port path from that mean. The mean and the skew come from run 14's sign-off, which holds the skew to 5% of the clock's period (44.4 ps for core_clk, 88.9 ps for cfg_clk). In all of these a BUFx4 of the kit drives each clock port.
 
 ========  ======  =========  ==============  ============  ==============  =================
 Clock     Corner  Registers  Late insertion  Mean arrival  Port registers  Port-register skew
 ========  ======  =========  ==============  ============  ==============  =================
-core_clk  SS      9,667      334 to 375 ps   330.9 ps      697             20.9 ps
-core_clk  FF      9,667      205 to 232 ps   205.1 ps      697             11.6 ps
-cfg_clk   SS      139        350 to 363 ps   334.1 ps      103             7.7 ps
-cfg_clk   FF      139        222 to 232 ps   212.5 ps      103             5.9 ps
+core_clk  SS      9,667      336 to 379 ps   334.3 ps      697             19.2 ps
+core_clk  FF      9,667      207 to 239 ps   207.9 ps      697             11.4 ps
+cfg_clk   SS      139        350 to 364 ps   335.1 ps      103             7.9 ps
+cfg_clk   FF      139        222 to 233 ps   213.3 ps      103             6.0 ps
 ========  ======  =========  ==============  ============  ==============  =================
 
-The SRAMs are clocked 29.8 ps after the core_clk register mean at SS and 26.9 ps after it at FF, reading both late (run 13 clock report), within the 30 +- 15 ps that the specification sets at SS. The cfg_clk register mean lies 0.7 ps after the core_clk mean at SS and 6.6 ps after it at FF. The core_clk port register farthest from the mean at SS is ``u_status.slice_first_taken``, 20.9 ps late.
+The SRAMs are clocked 29.9 ps after the core_clk register mean at SS and 26.0 ps after it at FF, reading both late (run 14 clock report), within the 30 +- 15 ps that the specification sets at SS. The cfg_clk register mean lies 1.8 ps before the core_clk mean at SS and 4.5 ps after it at FF. The core_clk port register farthest from the mean at SS is ``u_status.slice_first_taken``, 19.2 ps late.
 
 The skew between the core_clk and cfg_clk ports must stay within 15 ps, early or late, at every corner. The block's sign-off adds those 15 ps to its setup and hold uncertainty between the two clocks in both directions. The timing models do not contain the block's internal paths between the two clocks, so the die's timing run cannot see them. The die checks the port skew instead, and a skew above 15 ps can break hold inside the block whatever the clock period.
 
@@ -115,13 +115,13 @@ The standalone constraints of the hand-off give each budget as a plain figure ag
 ========  =====  ===================  ===================
 Clock     Mode   Late arrival at SS   Early arrival at FF
 ========  =====  ===================  ===================
-core_clk  func   353.2 ps             190.5 ps
-cfg_clk   func   355.6 ps             199.1 ps
-core_clk  shift  352.9 ps             191.7 ps
-cfg_clk   shift  355.6 ps             199.1 ps
+core_clk  func   358.7 ps             194.0 ps
+cfg_clk   func   356.7 ps             199.9 ps
+core_clk  shift  355.7 ps             193.2 ps
+cfg_clk   shift  356.7 ps             199.9 ps
 ========  =====  ===================  ===================
 
-These are run 13 hand-off figures. With them the standalone constraints time setup at SS and hold at FF as the block's own constraints do, which a comparison on run 9's hand-off showed to 0.05 ps on every port endpoint. At the other corner each figure is off by the change in clock arrival between the corners, which was 114 to 122 ps on the minimums at SS and 130 to 143 ps on the maximums at FF in run 9. There inputs read worse and outputs better than under the block's own constraints, so the die should time setup with them at SS and hold at FF.
+These are run 14 hand-off figures. With them the standalone constraints time setup at SS and hold at FF as the block's own constraints do, which a comparison on run 9's hand-off showed to 0.05 ps on every port endpoint. At the other corner each figure is off by the change in clock arrival between the corners, which was 114 to 122 ps on the minimums at SS and 130 to 143 ps on the maximums at FF in run 9. There inputs read worse and outputs better than under the block's own constraints, so the die should time setup with them at SS and hold at FF.
 
 Power
 -----
@@ -131,11 +131,11 @@ The block's VDD and VSS pins are its M7 straps. The die's M8 and M9 grid lands o
 =========================================  ===================  ================
 Figure                                     Value                Source
 =========================================  ===================  ================
-Static IR drop, worst rail, from M7 pins   4.92 mV (0.70%)      run 13 sign-off
-Power on the workload, at TT               87.2 mW              run 13 sign-off
-of which the SRAMs                         45.3 mW              run 13 sign-off
-of which the clock trees                   12.7 mW              run 13 sign-off
-Leakage, at TT                             1.1 mW               run 13 sign-off
+Static IR drop, worst rail, from M7 pins   5.18 mV (0.74%)      run 14 sign-off
+Power on the workload, at TT               87.7 mW              run 14 sign-off
+of which the SRAMs                         45.3 mW              run 14 sign-off
+of which the clock trees                   12.7 mW              run 14 sign-off
+Leakage, at TT                             1.1 mW               run 14 sign-off
 =========================================  ===================  ================
 
 The drop is static, at 0.7 V, with each SRAM taken as 2.5 mW, and its limit is 3% per rail. The die's own grid adds its drop on top of the block's. The power comes from the bench's workload run on the final netlist, 77.4 us long.
@@ -146,10 +146,10 @@ Other block figures
 ===========================  ==========================================  ================
 Figure                       Value                                       Source
 ===========================  ==========================================  ================
-``slice_cycles``             9,681 for every test slice, limit 11,000     run 13 sign-off
-SLVT share of placed cells   7.39% (5,435 of 73,518), limit 25%          run 13 sign-off
-Setup slack, SS              +16.9 ps                                    run 13 sign-off
-Hold slack, FF               +9.1 ps                                     run 13 sign-off
+``slice_cycles``             9,681 for every test slice, limit 11,000     run 14 sign-off
+SLVT share of placed cells   6.91% (5,417 of 78,375), limit 25%          run 14 sign-off
+Setup slack, SS              +21.9 ps                                    run 14 sign-off
+Hold slack, FF               +10.7 ps                                    run 14 sign-off
 ===========================  ==========================================  ================
 
 Hand-off views
@@ -179,15 +179,15 @@ The abstract comes from ``write_abstract_lef -bloat_occupied_layers``, which cov
 
 The platform's extraction rules have one RC corner, so there is one SPEF, and every timing corner reads it. The constraints hold no path of the build machine and call no helper.
 
-The models begin as ``write_timing_model`` output at one corner, written without the port drivers of the constraints because the writer would count the clock port's driving cell into every arc. The writer gives the area of the instances, 21,491.7 um2 for run 9, and the supplies as plain inputs, so the script sets the area to the outline's and makes VDD and VSS power pins. The written arcs have the right shape but carry none of the 5% derates, and each output has only one clock-to-output arc, from the late paths. We therefore calibrate them. ``make handoff`` times every port of the final layout and of the written model under the die's drivers and derates, and moves each port's arcs by the difference between the two and 0.5 ps more towards the safe side. A setup or hold arc moves by exactly that. A clock-to-output arc is a cell delay that the die derates, so its move is divided by 1.05 in the late model and by 0.95 in the early one. The table gives the moves in run 13's hand-off.
+The models begin as ``write_timing_model`` output at one corner, written without the port drivers of the constraints because the writer would count the clock port's driving cell into every arc. The writer gives the area of the instances, 21,491.7 um2 for run 9, and the supplies as plain inputs, so the script sets the area to the outline's and makes VDD and VSS power pins. The written arcs have the right shape but carry none of the 5% derates, and each output has only one clock-to-output arc, from the late paths. We therefore calibrate them. ``make handoff`` times every port of the final layout and of the written model under the die's drivers and derates, and moves each port's arcs by the difference between the two and 0.5 ps more towards the safe side. A setup or hold arc moves by exactly that. A clock-to-output arc is a cell delay that the die derates, so its move is divided by 1.05 in the late model and by 0.95 in the early one. The table gives the moves in run 14's hand-off.
 
 =============  ========================  ========================
 Arcs           SS, ps                    FF, ps
 =============  ========================  ========================
-Setup          +21.9 to +35.5            +13.0 to +19.8
-Hold           +20.8 to +26.0            +12.4 to +16.0
-Late output    -7.5 to -4.8              -3.4 to -2.8
-Early output   -33.4 to -20.0            -16.9 to -11.7
+Setup          +22.3 to +35.6            +13.6 to +20.1
+Hold           +21.6 to +27.7            +12.9 to +16.5
+Late output    -7.6 to -4.8              -3.4 to -2.8
+Early output   -33.3 to -20.2            -16.9 to -11.6
 =============  ========================  ========================
 
 Timing models against the block
@@ -195,22 +195,22 @@ Timing models against the block
 
 ``make handoff-check`` reads the abstract, the four models and a top with one ``sce`` instance in a session that knows nothing of the build, and checks every port for its pin, its direction and its arcs. It then times the models with every budget at zero under the die's drivers and derates, which are the BUFx4 driving cell on every input, the 4 fF load on every output and the 5% derates of ``sce.func.sdc``. It compares them port by port with the final layout's own figures, timed with ``sce.func.sdc`` itself at both corners. Setup and hold are those of the inputs against the clock edge at the clock port, and the outputs' figures are clock to output.
 
-A model must not read the block better than it is at any port bit, so its setup and hold must be no smaller than the block's, its late output no earlier and its early output no later. It must also be no more than 10 ps worse. The check fails with a line that names the port, the corner and the figure wherever a model breaks either rule, and it prints the worst port of each interface. The table gives those figures for run 13's layout.
+A model must not read the block better than it is at any port bit, so its setup and hold must be no smaller than the block's, its late output no earlier and its early output no later. It must also be no more than 10 ps worse. The check fails with a line that names the port, the corner and the figure wherever a model breaks either rule, and it prints the worst port of each interface. The table gives those figures for run 14's layout.
 
 ===========  ======  ===============  ===============  ===============  ================
 Interface    Corner  Setup, ps        Hold, ps         Late output, ps  Early output, ps
                      model / block    model / block    model / block    model / block
 ===========  ======  ===============  ===============  ===============  ================
-Stream       SS      44.3 / 43.8      242.9 / 242.4    668.8 / 668.3    578.8 / 579.3
-Challenge    SS      58.2 / 57.7      254.9 / 254.4    630.1 / 629.6    546.2 / 546.7
-Result       SS      32.0 / 31.5      255.3 / 254.8    602.7 / 602.2    408.1 / 408.6
-AXI4-Lite    SS      96.7 / 96.2      259.6 / 259.1    526.5 / 526.0    408.0 / 408.5
-Scan         SS      -108.5 / -109.0  267.9 / 267.4    632.8 / 632.3    439.0 / 439.5
-Stream       FF      1.6 / 1.1        168.5 / 168.0    399.4 / 398.9    346.2 / 346.7
-Challenge    FF      -10.2 / -10.7    169.7 / 169.2    362.6 / 362.1    313.4 / 313.9
-Result       FF      13.3 / 12.8      161.1 / 160.6    339.8 / 339.3    242.8 / 243.3
-AXI4-Lite    FF      -2.3 / -2.8      182.2 / 181.7    311.1 / 310.6    247.7 / 248.2
-Scan         FF      -93.9 / -94.4    168.5 / 168.0    367.5 / 367.0    259.2 / 259.7
+Stream       SS      38.4 / 37.9      247.4 / 246.9    679.8 / 679.3    590.1 / 590.6
+Challenge    SS      77.4 / 76.9      232.4 / 231.9    626.8 / 626.3    543.5 / 544.0
+Result       SS      28.7 / 28.2      260.0 / 259.5    610.5 / 610.0    411.9 / 412.4
+AXI4-Lite    SS      95.2 / 94.7      257.3 / 256.8    525.4 / 524.9    408.3 / 408.8
+Scan         SS      -72.1 / -72.6    268.3 / 267.8    646.4 / 645.9    441.6 / 442.1
+Stream       FF      -3.6 / -4.1      159.7 / 159.2    409.0 / 408.5    354.5 / 355.0
+Challenge    FF      4.1 / 3.6        163.5 / 163.0    362.7 / 362.2    313.3 / 313.8
+Result       FF      9.1 / 8.6        164.2 / 163.7    344.0 / 343.5    245.0 / 245.5
+AXI4-Lite    FF      -1.8 / -2.3      179.6 / 179.1    310.2 / 309.7    248.4 / 248.9
+Scan         FF      -82.3 / -82.8    172.3 / 171.8    367.5 / 367.0    261.4 / 261.9
 ===========  ======  ===============  ===============  ===============  ================
 
 All 2,604 figures of the 651 timed ports at the two corners lie 0.5 ps on the safe side of the block's, which is the calibration's margin, so no port is optimistic and none is more than 0.5 ps pessimistic. The reset pins have setup arcs in the models, while the block bounds them by a maximum delay of one core period with no hold check, so the check has no block figure to hold them against and lists them apart.
@@ -235,11 +235,11 @@ Instance                                x, um      y, um      Orientation
 ``g_bank[7].u_bank.u_sram.u_macro``     32.800     1.080      MX
 ======================================  =========  =========  ===========
 
-The coordinates are the lower left corner of each placed outline in run 13's final layout, the same as in run 9, since the floorplan places the SRAMs.
+The coordinates are the lower left corner of each placed outline in run 14's final layout, the same as in run 9, since the floorplan places the SRAMs.
 
 Estimates on the typical-only SRAM view
 ---------------------------------------
 
 The SRAM has only a typical timing and power view. The block's constraints derate its delays by 10% both ways at every corner, so every timing figure of a path that starts or ends at an SRAM is an estimate. The SRAM share of the power, 45.3 of the 87.2 mW, comes from the same view, and the IR drop takes each SRAM as 2.5 mW rather than a measured figure. The SRAMs' clock arrival above is an estimate too, since the load of the SRAM's clock pin comes from that view.
 
-No port path reaches an SRAM, since every port goes straight to or from a register at its edge. The models' port figures, the port budgets and the port-register skew are therefore not estimates. The worst setup path under Other block figures runs from ``u_sequencer.extension_mode[0]`` to a lane's multiplicand register and is not an estimate either. The worst hold path at FF in run 13 ends at an SRAM, from ``u_sequencer.bank_address[44]`` to bank 5's address input, so its +9.1 ps is an estimate on the SRAM's view. In run 12 it ran between two registers at the same slack.
+No port path reaches an SRAM, since every port goes straight to or from a register at its edge. The models' port figures, the port budgets and the port-register skew are therefore not estimates. The worst setup path under Other block figures runs from ``u_fold_buffer.incoming[15]`` to a fold buffer entry register and is not an estimate either. The worst hold path at FF in run 14 ends at an SRAM, from ``u_sequencer.bank_address[61]`` to bank 7's address input, so its +10.7 ps is an estimate on the SRAM's view.

@@ -325,7 +325,7 @@ We ran the global placement stage twice from run 13's ``scan.odb``, side by side
 
 The stage now sorts the members by name and adds them by name (41e90a3). ``make compare-builds OTHER=folder`` writes each stage database of two build folders as DEF and names the stages that differ, and the output above is its failure on the two databases made before the fix.
 
-Two whole runs of 41e90a3 from clean clones, run 14 and a second clone beside it that stopped after global route, then gave equal DEF at every stage from the floorplan to global route::
+Two whole runs of 41e90a3 from clean clones then gave equal DEF at every stage from the floorplan to the ECO stage. One was run 14. The other was a second clone beside it, which ran ``make groute`` side by side with run 14 and then ``make eco`` once run 14's detailed route had finished, since two routers at once would need more memory than the machine has::
 
     $ make compare-builds OTHER=...
     same   floorplan (150412 DEF lines)
@@ -337,6 +337,75 @@ Two whole runs of 41e90a3 from clean clones, run 14 and a second clone beside it
     same   stitched (276807 DEF lines)
     same   cts (269759 DEF lines)
     same   global_route (280935 DEF lines)
-    Builds equal at all 9 stages
+    same   routed (1789006 DEF lines)
+    same   eco_swapped (1789006 DEF lines)
+    same   eco_route (1789006 DEF lines)
+    same   eco (1789006 DEF lines)
+    Builds equal at all 13 stages
 
-Every database up to the clock trees was equal byte for byte as well. The two global route databases were not. Their route guides, in the order that the database keeps them, and the preferred access point of every pin were equal, so the bytes that differ hold something that DEF does not carry, and we have not found what. Both logs differ only in the router's run times.
+Every database up to the clock trees was equal byte for byte as well. From global route on the databases differ in their bytes. At global route their route guides, in the order that the database keeps them, and the preferred access point of every pin were equal, so the bytes that differ hold something that DEF does not carry, and we have not found what. The logs differ only in run times, and the routed SPEF files only in their date line. Both runs were made on the same machine. We have not compared a run on another machine.
+
+Run 14, hold at global route and calibrated models
+--------------------------------------------------
+
+Run 14 is the whole sign-off of 41e90a3 from a clean clone placed beside the working checkout, with an empty build folder. It is the first run with the channel groups in name order, and it brings two more changes.
+
+Hold at FF fell by 14.3 ps in run 12 and by 13.8 ps in run 13 between global route's estimate and the routed extraction, and both runs then needed new hold buffers and a re-route in the ECO stage. Run 13's spacing rounds used seven of the stage's eight attempts. Global route now repairs hold 20 ps inside the limit instead of 10 ps, so that the routed layout lands near the 6 ps that we aim at and the ECO's threshold swaps can close it without new wires. The ECO stage now acts when hold is under that aim, not only under zero, and has twelve attempts.
+
+The hand-off models are calibrated against the final layout port by port (``doc/integration.rst``, "Timing models against the block"), and there is one model for late and one for early analysis at each corner.
+
+The stage times on eight threads (global route, detailed routing and the re-route sessions keep to six), from the clone's logs:
+
+==================  ========  ======================================================================
+Stage               Minutes   Result
+==================  ========  ======================================================================
+synthesis           3.3       65,491 cells
+global placement    11.5
+clock trees         9.8
+global route        71.0      no overflow, setup +10.4 ps, hold +15.9 ps, 32 pins in the slew margin
+detailed route      68.8      0 violations, 26.2 GB
+ECO                 7.7       13 threshold swaps, nothing to route
+finish              4.8
+==================  ========  ======================================================================
+
+Global route's hold repair found 5,308 endpoints within 20 ps at FF and took most of the stage's 71 minutes, against 311 endpoints and about 19 minutes for the whole stage in run 13. It stopped at +18.8 ps with a warning that it could not reach the margin everywhere. The routed layout read hold at +4.6 ps and setup at -1.7 ps, a fall of 11.3 ps in hold from global route. The first swap session then made 11 cells faster and 2 slower::
+
+    Swap round 0: 11 cells faster, 2 slower, setup 21.9 ps, hold 8.2 ps
+    ECO violations: setup 0 hold 0 slew 0 capacitance 0
+    ECO: nothing to route
+
+The final layout has 8,146 hold buffers against 3,261 in run 13. By class they are SRAM inputs 296, port registers 1,503, scan paths 5,473 and other 874. The blunt margin buffered many scan paths whose hold was already safe after routing, so a margin by class of path could save most of them.
+
+How the sign-off ran. ``SIGNOFF_RECORD=1 make signoff`` ran in the clone after ``make final``, with the hand-off and model changes taken into the clone by ``git pull`` before it began (4106e8c; they touch no stage of the layout). Its whole sign-off failed on ``rebuilt`` alone, with 28 checks passed, because the clone's ``views/`` still held run 13's models. We committed run 14's views (25d4c04) once its hand-off had written them, took that commit into the clone, and then ran ``signoff run --only rebuilt`` (7 of 7 passed) and the whole sign-off again on the same build, which compared its figures with the ``runs/signoff.csv`` that the first one had written::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sce: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Routing passed 6 of 6 and the DRC deck 3 of 3, on 93 of the die's 462 windows, with 38,761 markers in the 15 stock rules that it does not judge. Every one of our own scripts passed on the first run: scan shift 17 of 17, four-state reset 56 of 56, assertions 10 of 10, slice cycles 9,681, floorplan check 12 of 12, SLVT share 6.91%, the hand-off read-back with its model check (2,604 port figures, each 0.5 ps on the safe side) and the clock report at all six modes and corners. ``signoff run --release`` was not run on run 14.
+
+Before and after, at SS in func mode unless a corner is named (sign-off figures):
+
+=========================================  ==========================  ==========================
+Figure                                     Run 13                      Run 14
+=========================================  ==========================  ==========================
+setup WNS, SS / TT / FF                    +16.9 / +136.0 / +186.3 ps  +21.9 / +134.1 / +188.5 ps
+hold WNS, SS / TT / FF                     +23.7 / +14.2 / +9.1 ps     +34.0 / +23.0 / +10.7 ps
+hold at global route / routed, FF          +9.6 / -4.2 ps              +15.9 / +4.6 ps
+ECO                                        144 cells, 326 nets, 7      13 swaps, nothing routed
+                                           attempts
+slew pins over the limit / worst, SS       0 / 270.2 ps                0 / 272 ps
+placed cells                               73,518                      78,375
+hold buffers in the final layout           3,261                       8,146
+SLVT share                                 7.39%                       6.91%
+utilization, final                         49.3%                       50.1%
+IR drop                                    0.70%                       0.74%
+power on the workload                      87.2 mW                     87.7 mW
+signoff's clock skew / port-register skew  53.5 / 20.9 ps              54.5 / 19.2 ps
+insertion at SS                            334 ps                      335 ps
+DRC markers / routing violations           0 / 0                       0 / 0
+stage time to GDS                          about 3.4 hours             about 3.0 hours
+=========================================  ==========================  ==========================
+
+The clock report of run 14 reads core_clk at 336.0 to 378.9 ps at SS (skew 42.9 ps), 253.7 to 289.7 ps at TT (36.0 ps) and 206.5 to 238.9 ps at FF (32.4 ps). The SRAMs sit +25.0 to +34.8 ps from the register mean at SS and +26.0 ps at FF, cfg_clk -1.8 to +4.5 ps from core_clk, and the worst tree slew is 71.5 ps at SS with no pin over 80 ps. The worst setup path at SS runs from ``u_fold_buffer.incoming[15]`` to ``u_fold_buffer.entry[668]``, and the worst hold path at FF from ``u_sequencer.bank_address[61]`` to bank 7's address input, an estimate on the SRAM's view.
+
+Run 14's views and ``runs/signoff.csv`` are committed, so a clean clone of this flow should now rebuild them. That is the release run, which has not been made.
