@@ -215,7 +215,7 @@ Scan         FF      -82.3 / -82.8    172.3 / 171.8    367.5 / 367.0    261.4 / 
 
 All 2,604 figures of the 651 timed ports at the two corners lie 0.5 ps on the safe side of the block's, which is the calibration's margin, so no port is optimistic and none is more than 0.5 ps pessimistic. The reset pins have setup arcs in the models, while the block bounds them by a maximum delay of one core period with no hold check, so the check has no block figure to hold them against and lists them apart.
 
-Two more reads must fail, or ``make handoff-check`` fails. One reads an abstract without ``res_last``. The other reads a copy of the SS late model in which ``res_valid``'s clock-to-output arc is 20 ps short, and it stops with ``FAIL res_valid late output at SS: model 581.7 ps, block 602.2 ps, 20.50 ps optimistic``. The whole check takes about three and a half minutes, most of it in timing the final layout at both corners side by side. It writes every port's figures to ``build/sce/handoff/check/port_figures.txt``.
+Two more reads must fail, or ``make handoff-check`` fails. One reads an abstract without ``res_last``. The other reads a copy of the SS late model in which ``res_valid``'s clock-to-output arc is 20 ps short, and it stops with ``FAIL res_valid late output at SS: model 589.5 ps, block 610.0 ps, 20.50 ps optimistic`` in run 14's hand-off. The whole check takes about three and a half minutes, most of it in timing the final layout at both corners side by side. It writes every port's figures to ``build/sce/handoff/check/port_figures.txt``.
 
 SRAM layout
 -----------
