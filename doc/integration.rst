@@ -3,7 +3,7 @@ Hesdin-SCE integration notes
 
 Each ``sce`` engine is one flat ASAP7 block of 207.954 x 218.160 um that runs at 1.125 GHz and holds eight ``fakeram_256x128`` SRAMs. These notes give what the die needs to place the block, clock it, power it and time it. The engine's ports and registers are specified in the Hesdin-SCE interface specification.
 
-Every figure below names the run that made it. Run 14 is the whole sign-off of the block rebuilt from a clean checkout, recorded in the run record Closure of slew, clock trees and hold, section Run 14. Figures marked "run 14 hand-off" come from ``make handoff`` on run 14's final layout. A few comparisons were made only on run 9's layout, recorded in the run record First full pass to GDS, and say so.
+Every figure below names the run that made it. Run 14 is the whole sign-off of the block rebuilt from a clean checkout, recorded in the run record Closure of slew, clock trees and hold, section Run 14. Figures marked "run 14 hand-off" come from ``make handoff`` on run 14's final layout. Release 1.1 is run 14's layout. Its release run, run 15, built it again from a clean clone and gave the same layout at every stage as DEF, the same views and the same sign-off figures, recorded in the same run record, section Release 1.1, run 15. A few comparisons were made only on run 9's layout, recorded in the run record First full pass to GDS, and say so.
 
 Outline and pins
 ----------------

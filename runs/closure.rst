@@ -409,3 +409,84 @@ stage time to GDS                          about 3.4 hours             about 3.0
 The clock report of run 14 reads core_clk at 336.0 to 378.9 ps at SS (skew 42.9 ps), 253.7 to 289.7 ps at TT (36.0 ps) and 206.5 to 238.9 ps at FF (32.4 ps). The SRAMs sit +25.0 to +34.8 ps from the register mean at SS and +26.0 ps at FF, cfg_clk -1.8 to +4.5 ps from core_clk, and the worst tree slew is 71.5 ps at SS with no pin over 80 ps. The worst setup path at SS runs from ``u_fold_buffer.incoming[15]`` to ``u_fold_buffer.entry[668]``, and the worst hold path at FF from ``u_sequencer.bank_address[61]`` to bank 7's address input, an estimate on the SRAM's view.
 
 Run 14's views and ``runs/signoff.csv`` are committed, so a clean clone of this flow should now rebuild them. That is the release run, which has not been made.
+
+Release 1.1, run 15
+-------------------
+
+Run 15 is the release run of release 1.1. The release commit, f8344f0, holds run 14's views and ``runs/signoff.csv`` and the flow of run 14 (stages of 41e90a3, hand-off of 4106e8c). We cloned it beside a checkout that holds the locked limits, gave the clone an empty build folder, and ran ``make signoff`` and then ``signoff run signoff/sce.toml --release --out build/signoff/release`` in it. Nothing was copied or pulled into the clone during the run. The only other work on the machine was the comparison with run 14 below, which wrote DEF files on four threads at low priority during the sign-off. The tools were signoff 1.6d, OpenROAD 26Q2, Yosys 0.69, KLayout 0.30.8, Verilator 5.046 and Icarus Verilog 13.0.
+
+Since run 13 the flow has changed in three ways, all described under "Repeatable layout" and "Run 14" above. Global placement adds the channel groups' members by name, global route repairs hold 20 ps inside the limit, and the ECO stage acts below a 6 ps hold aim with twelve attempts. The hand-off also writes calibrated models for late and early analysis at each corner and checks them port by port. Run 15 changed nothing further.
+
+``make signoff`` took 3 hours 5 minutes, and the layout stages took 2 hours 25 minutes of that. The stage times, from the clone's logs, on eight threads (global route, detailed routing and the re-route sessions keep to six):
+
+==================  ========  ======================================================================
+Stage               Minutes   Result
+==================  ========  ======================================================================
+synthesis           3.3       65,491 cells
+global placement    12.7
+clock trees         11.0
+global route        60.1      no overflow, hold +15.9 ps at FF, 32 pins in the slew margin
+detailed route      48.7      0 violations, 26.2 GB
+ECO                 4.4       13 threshold swaps, nothing to route
+finish              2.8
+==================  ========  ======================================================================
+
+Global route and detailed routing took 11 and 20 minutes less than in run 14, which shared the machine with a second clone running its own global route. The ECO figure adds its three sessions. The first swap session read the routed layout as run 14's did, and the stage found nothing left to route::
+
+    Swap round 0: 11 cells faster, 2 slower, setup 21.9 ps, hold 8.2 ps
+    ECO violations: setup 0 hold 0 slew 0 capacitance 0
+    ECO: nothing to route
+
+So the ECO added no cell, re-routed no net and used none of its twelve attempts. The whole sign-off, with ``rebuilt`` comparing the built views with the committed ones and ``record`` comparing the figures with the committed ``runs/signoff.csv``, ended::
+
+    PASS  rebuilt      7 of 7 items passed, 1 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sce: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every one of our own scripts passed (``failed: none``, 9 passed): scan shift 17 of 17, four-state reset 56 of 56, assertions 10 of 10, slice cycles 9,681, floorplan check 12 of 12, SLVT share 6.91%, the hand-off read-back with its model check and its two reads that must fail, and the clock report at all six modes and corners. The release sign-off then gave::
+
+    signoff 1.6d: sce (block, asap7); logs in .../build/signoff/release
+    PASS  rebuilt      7 of 7 items passed, 1 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sce: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its report marks the run as a release run with no check left out, and it took 21.5 minutes.
+
+**Repeatability.** ``scripts/compare_builds.sh`` (``make compare-builds``) on run 15's and run 14's build folders, both clean clones of the same flow made on this machine at the same thread counts, gave::
+
+    same   floorplan (150412 DEF lines)
+    ...
+    same   global_route (280935 DEF lines)
+    same   routed (1789006 DEF lines)
+    same   eco_swapped (1789006 DEF lines)
+    same   eco_route (1789006 DEF lines)
+    same   eco (1789006 DEF lines)
+    same   final (2505504 DEF lines)
+    same   gds (15378922 records, dates aside)
+    Builds equal at all 15 stages and files
+
+The databases were equal byte for byte from the floorplan through the clock trees, and from global route on they differed in their bytes only, as between run 14 and its twin. The synthesized netlist, the final netlist, the final DEF and every hand-off view were equal byte for byte to run 14's, and so were the 2,604 port figures of the model check. The GDS files differed in 1,152 bytes. The comparison now reads both ``final.gds`` files record by record with ``scripts/compare_gds.py`` and sets aside only the date records of the library and its structures, and all 15,378,922 records were equal. Against run 13's GDS it fails at the first record that differs, and on a GDS cut short it fails on the broken record. Run 15's sign-off figures equal run 14's to the last digit that signoff prints. We have not compared a run on another machine.
+
+Before and after. The first column is the clean checkout of 59e8a0f that preceded this work, which gave SIGNOFF FAIL on ``rebuilt``. Figures are at SS in func mode unless a corner is named, from the sign-off:
+
+=========================================  ==========================  ==========================
+Figure                                     Clean checkout of 59e8a0f   Run 15, release 1.1
+=========================================  ==========================  ==========================
+sign-off verdict                           FAIL on ``rebuilt``         PASS, 30 checks
+``signoff run --release``                  not run                     PASS, 30 checks
+setup WNS, SS / TT / FF                    +22.2 / +137.9 / +187.2 ps  +21.9 / +134.1 / +188.5 ps
+hold WNS, SS / TT / FF                     +15.0 / +8.3 / +3.8 ps      +34.0 / +23.0 / +10.7 ps
+hold at global route, FF                   +9.75 ps                    +15.9 ps
+ECO                                        13 swaps, nothing routed    13 swaps, nothing routed
+slew, worst at SS                          268.3 ps                    272 ps
+placed cells                               73,359                      78,375
+SLVT share                                 7.43%                       6.91%
+IR drop                                    0.74%                       0.74%
+power on the workload                      87.2 mW                     87.7 mW
+clock report, core_clk at SS               333.5 to 381.2 ps           336.0 to 378.9 ps
+SRAMs from the register mean, SS           +27.4 to +31.9 ps           +25.0 to +34.8 ps
+models against the block                   12 to 56 ps optimistic      0.5 ps safe at every port
+repeats from a clean clone                 no                          equal DEF at every stage
+=========================================  ==========================  ==========================
+
+What failed or was not checked. Nothing failed in run 15. signoff found ``frozen``, ``antenna``, ``levels`` and ``faults`` not applicable, since the configuration freezes nothing, the kit has no antenna rules, the block has one level and no fault is listed. Its DRC deck ran on 93 of the die's 462 windows and does not judge 38,761 markers in 15 stock rules. The kit has no LVS deck, so LVS traced the GDS metal to the cell pins. The SRAM is an empty cell in the GDS and its timing view is typical only, so paths through it, its power and the IR drop are estimates. The RTL comparison covers func mode (``scan_en`` at 0), and 20 of its 31,826 compare points rest on 20,000 random cycles rather than a proof. Seven mutants survive, as the README explains one by one.

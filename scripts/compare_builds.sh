@@ -49,12 +49,23 @@ for stage in floorplan pdn scan global_place repair placed stitched cts global_r
   fi
 done
 
+# The written GDS, whose date records differ between any two runs
+if [ -f "$first/final.gds" ] || [ -f "$second/final.gds" ]; then
+  compared=$((compared + 1))
+  if [ ! -f "$first/final.gds" ] || [ ! -f "$second/final.gds" ]; then
+    echo "FAIL gds: only one build has final.gds"
+    differ=$((differ + 1))
+  elif ! python3 "$(dirname "$0")/compare_gds.py" "$first/final.gds" "$second/final.gds"; then
+    differ=$((differ + 1))
+  fi
+fi
+
 if [ $compared -eq 0 ]; then
   echo "FAIL no stage database in both builds"
   exit 1
 fi
 if [ $differ -gt 0 ]; then
-  echo "Builds differ at $differ of $compared stages"
+  echo "Builds differ at $differ of $compared stages and files"
   exit 1
 fi
-echo "Builds equal at all $compared stages"
+echo "Builds equal at all $compared stages and files"

@@ -2,15 +2,15 @@
 
 Hesdin-SCE is the small-field sumcheck engine of a zero-knowledge prover die. It streams in one slice of two multilinear tables (1,024 entries each over p = 2^31 - 2^27 + 1, in Montgomery form), runs the ten local rounds of a degree-two sumcheck with the quartic extension F_p[x]/(x^4 - 11) after the first challenge, and returns each round's two values and the final folded values. It is one flat ASAP7 block, `sce`, at 1.125 GHz, with four multiplier lanes, one shared Montgomery reducer and eight 256x128 SRAMs around the operand network.
 
-![Final layout of run 14: SRAM pairs in the corners, lanes red, crossbar and fold buffer orange, reducer and sum tree blue, sequencer purple, bank registers brown in the channels, stream unpacker green, AXI4-Lite registers pink, other logic grey, keep-out yellow](doc/layout.png)
+![Final layout of release 1.1 (runs 14 and 15): SRAM pairs in the corners, lanes red, crossbar and fold buffer orange, reducer and sum tree blue, sequencer purple, bank registers brown in the channels, stream unpacker green, AXI4-Lite registers pink, other logic grey, keep-out yellow](doc/layout.png)
 
-The picture shows the cells of the final layout of run 14 (`make picture PICTURE_DB=build/sce/final.odb`), with registers coloured by unit and the logic between them grey. Run 14 rebuilt the block from a clean checkout with an empty build folder (RTL of 80161e2, layout flow of 41e90a3) and ran the whole sign-off. Every check passed but `rebuilt`, which compared the built views with run 13's, since run 14's views were committed (25d4c04) only once its hand-off had written them. With those views a second whole sign-off on the same build gave **SIGNOFF PASS** at `sce` with 30 checks passed, its record check included, and every one of our own scripts passed. Run 14 is the first run of a flow that repeats: a second clean clone gave the same DEF at every stage through the ECO stage (`runs/closure.rst`, "Repeatable layout").
+The picture shows the cells of the final layout of release 1.1 (`make picture PICTURE_DB=build/sce/final.odb`), with registers coloured by unit and the logic between them grey. Release 1.1 is commit f8344f0. Its release run, run 15, rebuilt the block from a clean clone of that commit with an empty build folder and gave **SIGNOFF PASS** at `sce` with 30 checks passed, and then **PASS** from `signoff run signoff/sce.toml --release`. Every one of our own scripts passed. Run 15's layout is the same as run 14's at every stage, as DEF, and its views equal the committed ones (`runs/closure.rst`, "Release 1.1, run 15").
 
 ## Targets and results
 
-Every figure below comes from run 14 (`runs/closure.rst`, "Run 14"). The block has one level, so its own sign-off timing is its flat timing. The SRAM's timing view is typical-only, so every timing, power and drop figure that includes an SRAM is an estimate on that view.
+Every figure below comes from run 15, the release run of release 1.1 (`runs/closure.rst`, "Release 1.1, run 15"), and run 14 gave the same. The block has one level, so its own sign-off timing is its flat timing. The SRAM's timing view is typical-only, so every timing, power and drop figure that includes an SRAM is an estimate on that view.
 
-| Target | Limit | Measured in run 14 |
+| Target | Limit | Measured in run 15 |
 |---|---|---|
 | core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps | 0.8889 ns, slack >= 0 | +21.9 ps, TNS 0; TT +134.1 ps, FF +188.5 ps |
 | cfg_clk (core_clk / 2) setup, 50 ps | 1.7778 ns | met, inside the SS figure above |
@@ -32,17 +32,17 @@ Every figure below comes from run 14 (`runs/closure.rst`, "Run 14"). The block h
 | mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 80% (16 of 20) |
 | coverage | 90% lines and branches | 99.7% lines, 99.5% branches |
 
-The requirements estimate about 50,000 placed cells. Two lanes would come nearer that, but they miss the 11,000-cycle limit (`runs/first_synthesis.rst`), so the block keeps four lanes and synthesizes to 65,491 cells. The specification plans about 73,000 placed cells with scan, clock trees and hold repair. Run 14 placed 78,375, because global route now repairs hold 20 ps inside the limit and added about 4,900 hold buffers, most of them on scan paths.
+The requirements estimate about 50,000 placed cells. Two lanes would come nearer that, but they miss the 11,000-cycle limit (`runs/first_synthesis.rst`), so the block keeps four lanes and synthesizes to 65,491 cells. The specification plans about 73,000 placed cells with scan, clock trees and hold repair. Runs 14 and 15 placed 78,375, because global route now repairs hold 20 ps inside the limit and added about 4,900 hold buffers, most of them on scan paths.
 
-Of our own scripts, the scan shift (17 of 17), the four-state reset (56 of 56), the assertions (10 of 10), the slice cycle count, the floorplan check (12 of 12), the SLVT share, the hand-off read-back with its per-port model check, and the clock report at all six modes and corners passed on run 14's layout.
+Of our own scripts, the scan shift (17 of 17), the four-state reset (56 of 56), the assertions (10 of 10), the slice cycle count, the floorplan check (12 of 12), the SLVT share, the hand-off read-back with its per-port model check, and the clock report at all six modes and corners passed on run 15's layout.
 
 ## Release 1.1
 
-Release 1.1 is not out yet. It will be the commit that holds run 14's views and `runs/signoff.csv`, rebuilt once more from one clean clone with an empty build folder by `make signoff` and then `signoff run signoff/sce.toml --release`, with nothing copied into the clone during the run. That run has not been made. Until it lands, take a clean checkout as unproven: a clean checkout of 59e8a0f gave **SIGNOFF FAIL** on `rebuilt`, because its layout differed from run 13's and the views in `views/` were run 13's, while every other check passed (hold +3.8 ps at FF, setup +22.2 ps at SS). The flow now repeats: a second clean clone gave the same DEF as run 14 at every stage through the ECO stage (`runs/closure.rst`, "Repeatable layout").
+Release 1.1 is commit f8344f0, and its release run is run 15. The commit holds run 14's views and `runs/signoff.csv`, made by the same flow. In one clean clone of it, placed beside a checkout that holds the locked limits, with an empty build folder and nothing copied or pulled in during the run, `make signoff` gave SIGNOFF PASS (30 passed, `rebuilt` and `record` included) and every own script passed, and `signoff run signoff/sce.toml --release` then gave PASS. `make signoff` took 3 hours 5 minutes on this machine. `make compare-builds OTHER=folder` found run 15 equal to run 14 at all 14 stage databases, as DEF, and in its GDS record by record apart from the dates. Both runs were made on the same machine, and no other machine has been compared. The commits after f8344f0 add the record of run 15 and the GDS step of the build comparison, and change no file that the build or the sign-off reads.
 
 ## Hand-off views
 
-The release contains the RTL and testbench, the constraints of both modes, the flow from synthesis to GDS with its ECO stage, the sign-off configuration, and the hand-off views below, which in `views/` are run 14's. `make signoff` builds the block and runs the whole sign-off, and `make handoff` writes every view from the final layout into `build/sce/handoff`, calibrates the timing models against the layout port by port and reads everything back (`make handoff-check`). `make views` copies the committed views into `views/`. `doc/integration.rst` gives what the die needs to place, clock, power and time the block.
+The release contains the RTL and testbench, the constraints of both modes, the flow from synthesis to GDS with its ECO stage, the sign-off configuration, and the hand-off views below, which in `views/` are those of release 1.1, written by run 14 and written again, byte for byte the same, by run 15. `make signoff` builds the block and runs the whole sign-off, and `make handoff` writes every view from the final layout into `build/sce/handoff`, calibrates the timing models against the layout port by port and reads everything back (`make handoff-check`). `make views` copies the committed views into `views/`. `doc/integration.rst` gives what the die needs to place, clock, power and time the block.
 
 | View | File | Where |
 |---|---|---|
@@ -59,12 +59,11 @@ Release 1.0 is run 11's layout, built from commit 3484d32, whose views that comm
 
 ## Open items
 
-- The release run of release 1.1 has not been made (see above).
-- Global route's hold repair at a 20 ps margin took most of that stage's 71 minutes in run 14 and added about 4,900 hold buffers, most of them on scan paths that were safe after routing. A margin by class of path could save most of them and most of that time.
-- The ECO's re-route session still does not space its wires from the held ones by the corner rule. Run 14 needed no re-route, but in run 13 the check after it found 14 such pairs and the spacing rounds needed seven attempts. The stage now has twelve, and says that violations stay if they run out, and sign-off would then fail on them.
-- The global route databases of two equal runs differ in their bytes, though not in their DEF, their route guides or their pins' access points. We have not found what the bytes hold.
+- Global route's hold repair at a 20 ps margin took most of that stage's 60 minutes in run 15 and added about 4,900 hold buffers, most of them on scan paths that were safe after routing. A margin by class of path could save most of them and most of that time.
+- The ECO's re-route session still does not space its wires from the held ones by the corner rule. Runs 14 and 15 needed no re-route, but in run 13 the check after it found 14 such pairs and the spacing rounds needed seven attempts. The stage now has twelve, and says that violations stay if they run out, and sign-off would then fail on them.
+- The databases of two equal runs differ in their bytes from global route on, though not in their DEF, their route guides or their pins' access points. We have not found what the bytes hold. Runs have been compared on one machine only.
 - Setup at SS holds by 21.9 ps. The fold difference into the lanes' multiplicand registers and the fold buffer's entry registers are the worst paths.
-- Global route left 32 pins within its 30% slew margin in run 14, the worst at 242.2 ps against the 224 ps target, on lane 2's scan enable. None of them ended over the 320 ps limit after routing (worst 272 ps).
+- Global route left 32 pins within its 30% slew margin in runs 14 and 15, the worst at 242.2 ps against the 224 ps target, on lane 2's scan enable. None of them ended over the 320 ps limit after routing (worst 272 ps).
 - Repair in the ECO stage left three nets with their pins unchanged and no wire in run 12, and we did not find which step did it. The stage now routes such nets again and fails if any net of two pins or more is left without a wire.
 - The ECO's re-route session needs a special keep-out net to stay below M8. Neither `set_routing_layers` nor obstructions made after pin access kept the router off M8.
 - The timing models are calibrated for the neighbours that `sce.func.sdc` assumes, a BUFx4 on every input and 4 fF on every output. With other drivers or loads the die should check them again.
@@ -111,6 +110,6 @@ make ci
 
 It runs the model's self-test, checks that the generated test slices are current, runs the arithmetic unit benches, the testbench with the RTL's assertions compiled in, the four-state reset check, `signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on that database in both modes, and the floorplan check on it. It ends with a line of passed and failed checks.
 
-Other targets: `make flow` (through detailed placement, `build/sce/placed.odb`), `make stitch`, `make cts`, `make groute`, `make route`, `make eco`, `make final` (the back-end stages, each saving a database and rerun only when the content of its inputs changes), `make signoff` (the block from a clean checkout to GDS, then the whole sign-off and our own scripts on the final layout), `make handoff` (GDS, LEF, netlist, SPEF, SDC and timing models at SS and FF in `build/sce/handoff`, then `make handoff-check`, which reads them back in a fresh session and fails on a missing pin or arc and on any port where a model reads the block better than it is or more than 10 ps worse), `make views` (copies the committed views into `views/`), `make hold-buffers` (hold buffers of the final layout by endpoint class), `make synth`, `make check-floorplan`, `make signoff-early`, `make model`, `make cases`, `make picture`, and `make test-equiv` (the crossbar against the one frozen in 82046d9; it needs the repository's history, so CI leaves it out), and `make compare-builds OTHER=folder` (every stage database of this build against another build's, as DEF). `build/` may be a link to a cache folder; every result is rebuilt from the committed files. A whole rebuild to GDS took about three hours of stage time on eight threads in run 14, 71 minutes of it in global route and 69 in detailed routing, and the hand-off, the sign-off and our scripts about an hour more. Detailed routing needs about 26 GB of memory and the ECO stage about 20 GB.
+Other targets: `make flow` (through detailed placement, `build/sce/placed.odb`), `make stitch`, `make cts`, `make groute`, `make route`, `make eco`, `make final` (the back-end stages, each saving a database and rerun only when the content of its inputs changes), `make signoff` (the block from a clean checkout to GDS, then the whole sign-off and our own scripts on the final layout), `make handoff` (GDS, LEF, netlist, SPEF, SDC and timing models at SS and FF in `build/sce/handoff`, then `make handoff-check`, which reads them back in a fresh session and fails on a missing pin or arc and on any port where a model reads the block better than it is or more than 10 ps worse), `make views` (copies the committed views into `views/`), `make hold-buffers` (hold buffers of the final layout by endpoint class), `make synth`, `make check-floorplan`, `make signoff-early`, `make model`, `make cases`, `make picture`, and `make test-equiv` (the crossbar against the one frozen in 82046d9; it needs the repository's history, so CI leaves it out), and `make compare-builds OTHER=folder` (every stage database of this build against another build's, as DEF, and the GDS record by record apart from its dates). `build/` may be a link to a cache folder; every result is rebuilt from the committed files. A whole rebuild to GDS took 2 hours 25 minutes on eight threads in run 15, 60 minutes of it in global route and 49 in detailed routing, and the hand-off, the sign-off and our scripts 40 minutes more. Detailed routing needs about 26 GB of memory and the ECO stage about 20 GB.
 
 Our own scripts in `make signoff` are the scan shift simulation on the final netlist (`tests/scan/run.sh`), the four-state reset simulation (`tests/xcheck/run.sh`), the assertion runs and the slice cycle count against the model, the floorplan check on the final layout (utilization, keep-out cells, shapes and wires, pin edges and layers, SRAM placement, scan flops, routing layers), the SLVT share (`scripts/slvt_share.tcl`), the clock report (`scripts/clock_report.tcl`, one session for each mode and corner: insertion, skew, the cfg_clk to core_clk gap, the SRAM offset band at SS, and the slew at every pin of both clock trees against the constraints' clock transition limit), and the hand-off read-back. `make signoff` builds the hand-off views first, since sign-off compares them with `views/`.
