@@ -51,7 +51,7 @@ axil_rready         in         south   M5
 VDD, VSS            inout      inside  M7 straps
 ==================  =========  ======  =========
 
-Six outputs are tied low inside the block, ``axil_bresp[0]``, ``axil_rresp[0]`` and bit 31 of each result coefficient (``res_data[31]``, ``[63]``, ``[95]`` and ``[127]``). They have no timing arcs in the models.
+Six outputs, ``axil_bresp[0]``, ``axil_rresp[0]`` and bit 31 of each result coefficient (``res_data[31]``, ``[63]``, ``[95]`` and ``[127]``), are 0 whenever their valid is high, and synthesis ties them low, so they have no timing arcs in the models. In RTL simulation the two response bits are unknown until the first cfg reset, and the result bits until the first result beat.
 
 Keep-out
 --------
@@ -92,7 +92,7 @@ Reset           Minimum length at the pin
 ``cfg_rst_n``   4 cfg_clk cycles, which are 8 core_clk cycles
 ==============  ===========================================
 
-A core reset abandons the slice in progress. The stream source, the challenge source and the result consumer must be reset with the engine, since a transfer completed before the reset window belongs to the abandoned slice. A cfg reset abandons the AXI4-Lite transaction in progress without a response, so the AXI4-Lite manager must be reset with it. A reset of one domain does not disturb the other.
+A core reset abandons the slice in progress. The stream source, the challenge source and the result consumer must be reset with the engine, since a transfer completed before the reset window or at its first edge belongs to the abandoned slice. A cfg reset abandons the AXI4-Lite transaction in progress without a response, so the AXI4-Lite manager must be reset with it. A reset of one domain does not disturb the other.
 
 In test mode (``test_mode`` high) the synchronized resets are held inactive.
 

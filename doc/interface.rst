@@ -52,12 +52,12 @@ axil_rready       in     1      cfg_clk
 Handshakes
 ----------
 
-Every valid/ready port transfers on a rising edge at which both valid and ready are high. Every ready and valid output comes from a register. A ready input acts on the next state of its valid register directly, and a valid input on the next state of its ready register, so a transfer is seen by the block at the same edge at which it happens and is never taken twice.
+Every valid/ready port transfers on a rising edge at which both valid and ready are high. Every ready and valid output comes from a register. A ready input acts on the next state of its valid register directly, and a valid input on the next state of its ready register, so a transfer is seen by the block at the same edge at which it happens and is never taken twice. On AXI4-Lite, ``axil_bready`` and ``axil_rready`` also act on the next state of their channels' ready registers, as described below.
 
 Stream
 ~~~~~~
 
-``strm_ready`` is high while the engine is in round 1 and has taken fewer than 256 beats of the slice. It falls at the edge that takes beat 255, so the 257th beat offered is not taken. It rises again in the cycle after g* of the slice is accepted on the result port, and after a core reset. The stream may stall at any time by dropping ``strm_valid``. A beat offered while ``strm_ready`` is low, early or late, waits and is not taken.
+``strm_ready`` is high while the engine is in round 1 and has taken fewer than 256 beats of the slice. It falls at the edge that takes beat 255, so the 257th beat offered is not taken. It rises again in the cycle after g* of the slice is accepted on the result port, and at the edge that ends a core reset window. The stream may stall at any time by dropping ``strm_valid``. A beat offered while ``strm_ready`` is low, early or late, waits and is not taken.
 
 Challenge
 ~~~~~~~~~
@@ -81,7 +81,7 @@ Beat  Value                           res_last
 AXI4-Lite
 ~~~~~~~~~
 
-The slave holds one write and one read at a time. ``axil_awready`` is high while no write address is held and no write response is pending, and ``axil_wready`` likewise for write data. The address and the data may arrive in either order or together. The write takes effect at the first cfg edge after both have been taken, and ``axil_bvalid`` rises at that same edge. ``axil_arready`` is high while no read is held or pending. ``axil_rvalid`` rises at the cfg edge after the read address is taken, with the data of that moment.
+The slave holds one write and one read at a time. ``axil_awready`` is high while no write address is held and no write response is pending, and ``axil_wready`` likewise for write data, so both rise in the cycle after the write response is taken. The address and the data may arrive in either order or together. The write takes effect at the first cfg edge after both have been taken, and ``axil_bvalid`` rises at that same edge. ``axil_arready`` is high while no read is held or pending, so it rises in the cycle after the read data is taken. ``axil_rvalid`` rises at the cfg edge after the read address is taken, with the data of that moment.
 
 Every address bit is decoded. An address outside the map below, or with address bits 1:0 not zero, is answered with SLVERR (10), and a read then returns zero. A write to a read-only register is ignored and answered with OKAY.
 
@@ -121,11 +121,15 @@ Offset  Name          Access  Reset        Contents
 STATUS
 ~~~~~~
 
+STATUS gives the state of the core cycle that ends at the edge at which ``axil_rvalid`` rises.
+
 =====  ===========  =============================================================================
 Bits   Field        Meaning
 =====  ===========  =============================================================================
 3:0    ROUND        0 before the first beat of a slice, k during round k's pass and its results,
-                    11 during the final fold and its results
+                    11 during the final fold and its results. ROUND changes at the edges that
+                    take beat 0, each challenge and g*, so it holds k while the engine waits
+                    for r_k.
 4      CHALLENGE    equal to ``chal_ready``
 5      RESULT       equal to ``res_valid``
 6      STREAM       equal to ``strm_ready``
@@ -161,7 +165,12 @@ Challenge offered before ``chal_ready``                Not taken until ``chal_re
 ``res_ready`` low                                      The beat and ``res_valid`` are held. The engine waits.
 Core reset in mid-slice                                The slice is abandoned. Ready and valid outputs of the core domain
                                                        are low from the third core edge after the pin falls until the
-                                                       first edge after the synchronized reset releases.
+                                                       first edge after the synchronized reset releases, at which
+                                                       ``strm_ready`` rises again.
 cfg reset in mid-transaction                           The transaction is abandoned without a response. AXI4-Lite ready
-                                                       and valid outputs are low through the window.
+                                                       and valid outputs are low through the window, and the ready
+                                                       outputs rise again at the edge that ends it.
+Transfer at the first edge of a reset window           Its ready and valid outputs still hold their values from before
+                                                       the window, so it completes, and it belongs to the abandoned slice
+                                                       or transaction.
 =====================================================  ===================================================================

@@ -162,7 +162,7 @@ Round 10        C + 5               C + 37             C + 50          50
 Final fold      C + 5               C + 12             C + 25          25
 ==============  ==================  =================  ==============  ==========
 
-Here a is the edge that takes beat 0, C the edge that takes the pass's challenge and P the pass's number of output pairs. Round 1 is counted from the cycle that takes beat 0, as LAST_CYCLES counts, and every other pass from the edge that takes its challenge. Between the leading beat and the next challenge each round adds one cycle of hand-off when the challenge is already offered.
+Here a is the edge that takes beat 0, C the edge that takes the pass's challenge and P the pass's number of output pairs. Round 1's times assume a full-rate stream. With a stalled stream they count from the edge e that takes beat 255, so the last operand edge is e + 2 and the leading beat e + 17. Round 1 is counted from the cycle that takes beat 0, as LAST_CYCLES counts, and every other pass from the edge that takes its challenge. Between the leading beat and the next challenge each round adds one cycle of hand-off when the challenge is already offered.
 
 With every challenge offered in time and the result port always ready, the testbench's workload measures these cycles for every test case.
 
@@ -294,18 +294,18 @@ Resets
 
 Each domain has its own reset, ``core_rst_n`` and ``cfg_rst_n``. Both are active low and may change at any time at the pin. Each passes a two-stage synchronizer in its own domain and is then used as a synchronous reset. In test mode the synchronized resets are held inactive.
 
-A domain is in reset from the rising edge of its own clock at which the synchronized reset first acts, the third after the pin falls, until the first edge after the synchronized reset releases. Throughout that window the domain's ready and valid outputs are low, so its ports accept nothing. Every control register of a domain takes its reset value at the first edge of the window. Datapath registers have no reset and their contents are ignored until they are written again.
+A domain is in reset from the rising edge of its own clock at which the synchronized reset first acts, the third after the pin falls, until the first edge after the synchronized reset releases, at which ``strm_ready`` (core) or the AXI4-Lite ready outputs (cfg) rise again. Throughout that window the domain's ready and valid outputs are low, so its ports accept nothing. Every control register of a domain takes its reset value at the first edge of the window. Datapath registers have no reset and their contents are ignored until they are written again.
 
 =========  ==========================================  ==================================================================================
 Reset      Minimum length at the pin                   What the other domain sees
 =========  ==========================================  ==================================================================================
-core       4 core_clk cycles                           The cfg domain keeps running. Core status registers read as their reset values.
+core       4 core_clk cycles                           The cfg domain keeps running. The counters and STATUS read 0.
 cfg        4 cfg_clk cycles (8 core_clk cycles)        The core keeps running its slice. A clear already taken by the core still acts.
 =========  ==========================================  ==================================================================================
 
 The minimum covers the two synchronizer stages and one edge of reset, with one edge of margin for a pin that falls close to an edge. Both resets may be asserted together.
 
-A core reset abandons the slice in progress. After it the engine waits for the first beat of a new slice, and any beat, challenge or result transferred before the window belongs to the abandoned slice, so the die resets the neighbours on those ports with the engine. A cfg reset aborts the AXI4-Lite transaction in progress, and an accepted write gets no response, so the die resets the AXI4-Lite manager with it.
+A core reset abandons the slice in progress. After it the engine waits for the first beat of a new slice, and any beat, challenge or result transferred before the window or at its first edge belongs to the abandoned slice, so the die resets the neighbours on those ports with the engine. A cfg reset aborts the AXI4-Lite transaction in progress, including a transfer at the window's first edge, and an accepted write gets no response, so the die resets the AXI4-Lite manager with it.
 
 Modes and scan
 --------------
@@ -316,6 +316,8 @@ Mode   Clocks                                 scan_en  test_mode
 func   core_clk 0.8889 ns, cfg_clk 1.7778 ns  0        0
 shift  both 5.0 ns (200 MHz), in phase        1        1
 =====  =====================================  =======  =========
+
+Scan capture (``test_mode`` 1, ``scan_en`` 0) works as func mode with both resets held inactive.
 
 In shift mode the die bypasses its divider, so cfg_clk is the same 200 MHz clock as core_clk, and the shift constraints declare it so. The design is fully scanned in 16 chains, balanced to within one flop. ASAP7's SDFH flops have only QN, so chains invert. A chain that passes between cfg_clk and core_clk flops gets a lockup latch, and no chain ends on a synchronizer's first stage. Clock gates sit on every lane's enable and every bank's read register, and their test enable is ``scan_en``. The RTL declares ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en`` and ``test_mode``, with ``scan_out`` tied low until the chains are stitched in the layout.
 
@@ -346,7 +348,7 @@ The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the blo
 Port budgets
 ------------
 
-The requirements give one delay per interface, and we hold both directions to it, since the ready and valid lines run beside the data. Budgets count from the mean clock arrival at the registers. Every port goes straight to or from a register at its edge, except that a ready input steers the next state of its valid register and a valid input that of its ready register, as the interface specification describes.
+The requirements give one delay per interface, and we hold both directions to it, since the ready and valid lines run beside the data. Budgets count from the mean clock arrival at the registers. Every port goes straight to or from a register at its edge, except that a ready input steers the next state of its valid register and a valid input that of its ready register, and ``axil_bready`` and ``axil_rready`` also steer ``axil_awready``, ``axil_wready`` and ``axil_arready``, which rise in the cycle after the response is taken, as the interface specification describes.
 
 ===========  ==========================  =========
 Interface    Budget, in and out          Clock
