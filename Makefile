@@ -124,7 +124,8 @@ test-arithmetic:
 test-assertions:
 	tests/assert/run.sh
 
-# The crossbar's fold difference changed after the freeze, and this proves it equal to the frozen one.
+# The crossbar changed twice after the freeze, and this proves it equal to the frozen one wherever
+# the frozen one is defined.
 test-equiv:
 	tests/equiv/run.sh
 

@@ -1,6 +1,8 @@
 #!/bin/sh
 # Crossbar against the frozen RTL
-# Proves the crossbar in rtl/ equal to the one in the freeze commit, register for register.
+# Proves the crossbar in rtl/ equal to the one in the freeze commit, register for register,
+# wherever the frozen one is defined. The frozen coefficient select reads X for half its lane and
+# step pairs, so -undef lets those pairs take any value, and the four-state slice run checks them.
 # With a file argument, that file stands in for rtl/sce_xbar.sv.
 set -e
 cd "$(dirname "$0")/../.."
@@ -24,13 +26,13 @@ proc
 opt_clean
 equiv_make gold gate equiv
 hierarchy -top equiv
-equiv_simple -seq 1
-equiv_induct
+equiv_simple -undef -seq 1
+equiv_induct -undef
 equiv_status -assert
 SCRIPT
 
 if yosys -q -s "$work/equiv.ys" > "$work/log" 2>&1; then
-  echo "PASS crossbar equal to $frozen"
+  echo "PASS crossbar equal to $frozen wherever $frozen is defined"
 else
   tail -3 "$work/log"
   echo "FAIL crossbar differs from $frozen"
