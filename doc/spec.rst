@@ -369,7 +369,7 @@ The reference model computes every result of a slice bit-exactly from the stream
 RTL freeze
 ----------
 
-The RTL is frozen as it stands in commit 80161e2, the last commit that changed ``rtl/``. It was first frozen in 82046d9, and two changes followed, each asked for by a report or a failing test.
+The RTL is frozen as it stands in commit 31966fa, the last commit that changed ``rtl/``. It was first frozen in 82046d9, and three changes followed, each asked for by a report or a failing test.
 
 =======  ===================  ==============================================  ==============================================
 Commit   File                 Reason                                          Change
@@ -377,15 +377,21 @@ Commit   File                 Reason                                          Ch
 e859a20  ``sce_xbar.sv``      Setup at SS in run 8's sign-off missed by       m - l + p is formed beside m - l through one
                               27.7 ps, and every failing endpoint lay on the  carry-save row, and the sign of m - l picks
                               fold difference, whose cells were all SLVT.     one. ``make test-equiv`` proves the crossbar
-                                                                              equal to the one frozen in 82046d9.
+                                                                              equal to the one frozen in 82046d9 wherever
+                                                                              that one is defined.
 80161e2  ``sce_bank_seq.sv``  The bench run ``last_beat`` failed. A stream    ``lane_valid`` holds the lanes' clock gate
                               stall of 12 or more idle cycles before beat     open for the edge after an operand edge.
                               255 gave a wrong s(0) in round 1, since the
                               lanes' clock gate dropped the edge after beat
                               255's operand edge.
+31966fa  ``sce_xbar.sv``      In four-state simulation every result after     Each lane's coefficient index is formed as
+                              round 1 was unknown. The coefficient index      the unsigned 2-bit value 2'(c) - t, which
+                              kept the sign of its ``int`` operand, so half   wraps mod 4.
+                              the lane and step pairs read outside
+                              ``challenge[3:0]``.
 =======  ===================  ==============================================  ==============================================
 
-Both changes were taken through the whole flow again from synthesis in run 9. From here on an RTL change needs a reason from a report, a review or a failing test.
+The first two changes were taken through the whole flow again from synthesis in run 9, and the third in run 16. From here on an RTL change needs a reason from a report, a review or a failing test.
 
 The outline is frozen with the RTL and did not change.
 

@@ -96,7 +96,7 @@ The mutants check draws 30 mutants over all modules and 20 in control logic. The
 
 ## RTL freeze
 
-The RTL is frozen as it stands in commit 80161e2, with the outline of the table above: die 207.954 x 218.160 um (45,367.2 um2), core 205.794 x 216.000 um (44,451.5 um2). It was first frozen in 82046d9, and two changes followed. Run 8's setup report put every failing path on the crossbar's fold difference with no faster cell left to use, so e859a20 forms m - l + p beside m - l in one carry chain (`make test-equiv` proves the crossbar equal to the frozen one). The new bench run `last_beat` showed that a stream stall of 12 or more idle cycles just before beat 255 broke round 1's s(0), so 80161e2 holds the lanes' clock gate open for the edge after an operand edge. `doc/spec.rst` gives both under "RTL freeze". From here on an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen as it stands in commit 31966fa, with the outline of the table above: die 207.954 x 218.160 um (45,367.2 um2), core 205.794 x 216.000 um (44,451.5 um2). It was first frozen in 82046d9, and three changes followed. Run 8's setup report put every failing path on the crossbar's fold difference with no faster cell left to use, so e859a20 forms m - l + p beside m - l in one carry chain (`make test-equiv` proves the crossbar equal to the frozen one wherever the frozen one is defined). The new bench run `last_beat` showed that a stream stall of 12 or more idle cycles just before beat 255 broke round 1's s(0), so 80161e2 holds the lanes' clock gate open for the edge after an operand edge. A four-state simulation of a whole slice gave unknown results from round 2 on, because each lane's challenge coefficient index was a signed value that read outside the challenge register for half the lane and step pairs, so 31966fa forms it unsigned. `doc/spec.rst` gives all three under "RTL freeze". From here on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Building and testing
 
