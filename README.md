@@ -108,8 +108,8 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the model's self-test, checks that the generated test slices are current, runs the arithmetic unit benches, the testbench with the RTL's assertions compiled in, the four-state reset check, `signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on that database in both modes, and the floorplan check on it. It ends with a line of passed and failed checks. Besides the reset windows, the four-state check (`make test-xcheck`) carries slices 0, 2, 3 and 4 through every round in Icarus Verilog and fails on any unknown ready, valid or result bit and on any result beat that differs from the model.
+It runs the model's self-test, checks that the generated test slices are current, runs the arithmetic unit benches, the testbench with the RTL's assertions compiled in, the four-state check, `signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on that database in both modes, and the floorplan check on it. It ends with a line of passed and failed checks. The four-state check (`make test-xcheck`) runs the RTL in Icarus Verilog through the reset windows, and through slices 0, 2, 3 and 4 of the test cases at full rate. It fails on any unknown control output after reset, on any unknown ready, valid or result bit while a result is valid, and on any result beat that differs from the model.
 
-Other targets: `make flow` (through detailed placement, `build/sce/placed.odb`), `make stitch`, `make cts`, `make groute`, `make route`, `make eco`, `make final` (the back-end stages, each saving a database and rerun only when the content of its inputs changes), `make signoff` (the block from a clean checkout to GDS, then the whole sign-off and our own scripts on the final layout), `make handoff` (GDS, LEF, netlist, SPEF, SDC and timing models at SS and FF in `build/sce/handoff`, then `make handoff-check`, which reads them back in a fresh session and fails on a missing pin or arc and on any port where a model reads the block better than it is or more than 10 ps worse), `make views` (copies the committed views into `views/`), `make hold-buffers` (hold buffers of the final layout by endpoint class), `make synth`, `make check-floorplan`, `make signoff-early`, `make model`, `make cases`, `make picture`, and `make test-equiv` (the crossbar against the one frozen in 82046d9; it needs the repository's history, so CI leaves it out), and `make compare-builds OTHER=folder` (every stage database of this build against another build's, as DEF, and the GDS record by record apart from its dates). `build/` may be a link to a cache folder; every result is rebuilt from the committed files. A whole rebuild to GDS took 2 hours 25 minutes on eight threads in run 15, 60 minutes of it in global route and 49 in detailed routing, and the hand-off, the sign-off and our scripts 40 minutes more. Detailed routing needs about 26 GB of memory and the ECO stage about 20 GB.
+Other targets: `make flow` (through detailed placement, `build/sce/placed.odb`), `make stitch`, `make cts`, `make groute`, `make route`, `make eco`, `make final` (the back-end stages, each saving a database and rerun only when the content of its inputs changes), `make signoff` (the block from a clean checkout to GDS, then the whole sign-off and our own scripts on the final layout), `make handoff` (GDS, LEF, netlist, SPEF, SDC and timing models at SS and FF in `build/sce/handoff`, then `make handoff-check`, which reads them back in a fresh session and fails on a missing pin or arc and on any port where a model reads the block better than it is or more than 10 ps worse), `make views` (copies the committed views into `views/`), `make hold-buffers` (hold buffers of the final layout by endpoint class), `make synth`, `make check-floorplan`, `make signoff-early`, `make model`, `make cases`, `make picture`, and `make test-equiv` (the crossbar against the one frozen in 82046d9, wherever that one is defined; it needs the repository's history, so CI leaves it out), and `make compare-builds OTHER=folder` (every stage database of this build against another build's, as DEF, and the GDS record by record apart from its dates). `build/` may be a link to a cache folder; every result is rebuilt from the committed files. A whole rebuild to GDS took 2 hours 25 minutes on eight threads in run 15, 60 minutes of it in global route and 49 in detailed routing, and the hand-off, the sign-off and our scripts 40 minutes more. Detailed routing needs about 26 GB of memory and the ECO stage about 20 GB.
 
-Our own scripts in `make signoff` are the scan shift simulation on the final netlist (`tests/scan/run.sh`), the four-state reset simulation (`tests/xcheck/run.sh`), the assertion runs and the slice cycle count against the model, the floorplan check on the final layout (utilization, keep-out cells, shapes and wires, pin edges and layers, SRAM placement, scan flops, routing layers), the SLVT share (`scripts/slvt_share.tcl`), the clock report (`scripts/clock_report.tcl`, one session for each mode and corner: insertion, skew, the cfg_clk to core_clk gap, the SRAM offset band at SS, and the slew at every pin of both clock trees against the constraints' clock transition limit), and the hand-off read-back. `make signoff` builds the hand-off views first, since sign-off compares them with `views/`.
+Our own scripts in `make signoff` are the scan shift simulation on the final netlist (`tests/scan/run.sh`), the four-state simulation (`tests/xcheck/run.sh`), the assertion runs and the slice cycle count against the model, the floorplan check on the final layout (utilization, keep-out cells, shapes and wires, pin edges and layers, SRAM placement, scan flops, routing layers), the SLVT share (`scripts/slvt_share.tcl`), the clock report (`scripts/clock_report.tcl`, one session for each mode and corner: insertion, skew, the cfg_clk to core_clk gap, the SRAM offset band at SS, and the slew at every pin of both clock trees against the constraints' clock transition limit), and the hand-off read-back. `make signoff` builds the hand-off views first, since sign-off compares them with `views/`.
