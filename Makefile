@@ -100,7 +100,24 @@ check-floorplan:
 
 include flow/back_end.mk
 
-# Whole sign-off: signoff's checks, then our own scripts on the final layout
+# Coefficient index ECO
+# The frozen RTL stays in rtl/ so that make rebuilds the signed-off layout. The ECO's RTL and test
+# changes are patches in eco/, applied to a copy of the sources in build/rtl_eco/source.
+RTL_ECO := build/rtl_eco
+ECO_PATCHES := eco/coefficient_index.patch eco/four_state_slices.patch
+
+.PHONY: rtl-eco rtl-eco-source
+rtl-eco-source:
+	rm -rf $(RTL_ECO)/source
+	mkdir -p $(RTL_ECO)/source
+	cp -r design.json rtl tb tests model $(RTL_ECO)/source/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(RTL_ECO)/source < $$patch || exit 1; done
+	/usr/bin/python3 eco/design_paths.py $(RTL_ECO)/source/design.json $(RTL_ECO)/source > $(RTL_ECO)/design.json
+
+rtl-eco: rtl-eco-source $(BUILD)/final.odb
+	$(OPENROAD) eco/coefficient_index.tcl
+
+# Whole sign-off: signoff's checks, then our own scripts on the final layout, for the block and its ECO
 .PHONY: signoff
 signoff: $(BUILD)/final.odb
 	scripts/signoff.sh
@@ -124,10 +141,11 @@ test-arithmetic:
 test-assertions:
 	tests/assert/run.sh
 
-# The crossbar changed twice after the freeze, and this proves it equal to the frozen one wherever
-# the frozen one is defined.
-test-equiv:
+# The crossbar's fold difference changed after the freeze, and the ECO patches its coefficient index.
+# This proves both crossbars equal to the frozen one wherever the frozen one is defined.
+test-equiv: rtl-eco-source
 	tests/equiv/run.sh
+	tests/equiv/run.sh $(RTL_ECO)/source/rtl/sce_xbar.sv
 
 test-xcheck:
 	tests/xcheck/run.sh

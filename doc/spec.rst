@@ -369,7 +369,7 @@ The reference model computes every result of a slice bit-exactly from the stream
 RTL freeze
 ----------
 
-The RTL is frozen as it stands in commit 31966fa, the last commit that changed ``rtl/``. It was first frozen in 82046d9, and three changes followed, each asked for by a report or a failing test.
+The RTL is frozen as it stands in commit 80161e2, and ``rtl/`` holds it unchanged. It was first frozen in 82046d9, and two changes followed, each asked for by a report or a failing test.
 
 =======  ===================  ==============================================  ==============================================
 Commit   File                 Reason                                          Change
@@ -384,14 +384,9 @@ e859a20  ``sce_xbar.sv``      Setup at SS in run 8's sign-off missed by       m 
                               255 gave a wrong s(0) in round 1, since the
                               lanes' clock gate dropped the edge after beat
                               255's operand edge.
-31966fa  ``sce_xbar.sv``      In four-state simulation every result after     Each lane's coefficient index is formed as
-                              round 1 was unknown. The coefficient index      the unsigned 2-bit value 2'(c) - t, which
-                              kept the sign of its ``int`` operand, so half   wraps mod 4.
-                              the lane and step pairs read outside
-                              ``challenge[3:0]``.
 =======  ===================  ==============================================  ==============================================
 
-The first two changes were taken through the whole flow again from synthesis in run 9, and the third in run 16. From here on an RTL change needs a reason from a report, a review or a failing test.
+Both changes were taken through the whole flow again from synthesis in run 9. From here on an RTL change needs a reason from a report, a review or a failing test.
 
 The outline is frozen with the RTL and did not change.
 
@@ -401,5 +396,12 @@ Area   Width x height (um)  Area (um2)
 Die    207.954 x 218.160    45,367.2
 Core   205.794 x 216.000    44,451.5
 =====  ===================  =============
+
+Coefficient index ECO
+---------------------
+
+In the frozen crossbar each lane's challenge coefficient index, ``2'(c - int'(lane_step[c]))``, keeps the sign of its ``int`` operand. For half the lane and step pairs it then reads outside ``challenge[3:0]``, and a four-state simulator gives X for every result after round 1. Yosys filled that arm of the select with the in-range word when it synthesized the signed-off netlist, and two-state simulators read the index's bit pattern. The ECO forms the index as the unsigned ``2'(c) - lane_step[c]``, which is the select (c - t) mod 4 of Products and sums.
+
+The change is an ECO on the signed-off layout, so ``rtl/`` keeps the frozen RTL and make rebuilds the signed-off database from it. ``eco/coefficient_index.patch`` holds the RTL change, and ``eco/four_state_slices.patch`` adds the four-state runs of whole slices, which fail without it. ``make rtl-eco`` applies both to a copy of the sources in ``build/rtl_eco/source`` and writes the ECO's database. The signed-off netlist already makes the in-range select, so the ECO changes no cell or wire. Its sign-off configuration, ``signoff/sce_eco.toml``, has the block's limits. It judges the patched RTL, proves the signed-off netlist equal to it, and holds the layout to the signed-off one in its frozen table. The RTL of the block is therefore ``rtl/`` with the ECO's patch applied.
 
 The core sits 1.08 um inside the die on every side.

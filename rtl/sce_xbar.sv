@@ -138,7 +138,7 @@ module sce_xbar (
   // Coefficient broadcast
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      challenge_coefficient[c] = challenge[2'(c) - lane_step[c]];
+      challenge_coefficient[c] = challenge[2'(c - int'(lane_step[c]))];
     end
   end
 

@@ -25,6 +25,31 @@ step() {
   fi
 }
 
+# Steps that run in the background, each counted once it ends
+declare -A started started_at
+start() {
+  local name=$1
+  shift
+  "$@" > build/ci/$name.log 2>&1 &
+  started[$name]=$!
+  started_at[$name]=$SECONDS
+}
+
+finish() {
+  local name=$1
+  local log=build/ci/$name.log
+  echo "== $name"
+  if wait "${started[$name]}"; then
+    passed=$((passed + 1))
+    echo "   passed in $((SECONDS - started_at[$name])) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "   FAILED in $((SECONDS - started_at[$name])) s, last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/   /'
+  fi
+}
+
 cases_current() {
   /usr/bin/python3 model/make_cases.py --out build/ci/cases > /dev/null &&
     for file in build/ci/cases/*; do cmp "$file" "tests/cases/$(basename "$file")" || return 1; done
@@ -38,8 +63,16 @@ step assertions tests/assert/run.sh
 step xcheck tests/xcheck/run.sh
 step signoff-function signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/function
 
+# The coefficient index ECO's patched sources, checked beside the flow run below
+step eco-source make --no-print-directory rtl-eco-source
+start eco-xcheck build/rtl_eco/source/tests/xcheck/run.sh
+start eco-signoff-function signoff run signoff/sce_eco.toml --only lock,design,bench,coverage,mutants -j 4 \
+  --out build/signoff/eco_function
+
 # Flow through global placement, then its constraints and floorplan
 step flow make build/sce/global_place.odb
+finish eco-xcheck
+finish eco-signoff-function
 step signoff-early signoff run signoff/sce.toml --early build/sce/global_place.odb -j "$jobs"
 step floorplan make check-floorplan CHECK_DB=build/sce/global_place.odb
 

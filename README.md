@@ -96,7 +96,11 @@ The mutants check draws 30 mutants over all modules and 20 in control logic. The
 
 ## RTL freeze
 
-The RTL is frozen as it stands in commit 31966fa, with the outline of the table above: die 207.954 x 218.160 um (45,367.2 um2), core 205.794 x 216.000 um (44,451.5 um2). It was first frozen in 82046d9, and three changes followed. Run 8's setup report put every failing path on the crossbar's fold difference with no faster cell left to use, so e859a20 forms m - l + p beside m - l in one carry chain (`make test-equiv` proves the crossbar equal to the frozen one wherever the frozen one is defined). The new bench run `last_beat` showed that a stream stall of 12 or more idle cycles just before beat 255 broke round 1's s(0), so 80161e2 holds the lanes' clock gate open for the edge after an operand edge. A four-state simulation of a whole slice gave unknown results from round 2 on, because each lane's challenge coefficient index was a signed value that read outside the challenge register for half the lane and step pairs, so 31966fa forms it unsigned. `doc/spec.rst` gives all three under "RTL freeze". From here on an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen as it stands in commit 80161e2, with the outline of the table above: die 207.954 x 218.160 um (45,367.2 um2), core 205.794 x 216.000 um (44,451.5 um2). It was first frozen in 82046d9, and two changes followed. Run 8's setup report put every failing path on the crossbar's fold difference with no faster cell left to use, so e859a20 forms m - l + p beside m - l in one carry chain (`make test-equiv` proves the crossbar equal to the frozen one wherever the frozen one is defined). The new bench run `last_beat` showed that a stream stall of 12 or more idle cycles just before beat 255 broke round 1's s(0), so 80161e2 holds the lanes' clock gate open for the edge after an operand edge. `doc/spec.rst` gives both under "RTL freeze". From here on an RTL change needs a reason from a report, a review or a failing test.
+
+## Coefficient index ECO
+
+In the frozen crossbar each lane's challenge coefficient index is a signed 2-bit value, which reads outside the challenge register for half the lane and step pairs, so a four-state simulator gives unknown results from round 2 on. The signed-off netlist already makes the in-range select, so the change is an ECO that keeps the signed-off layout. `eco/coefficient_index.patch` makes the index unsigned, and `eco/four_state_slices.patch` adds four-state runs of whole slices, which fail without it. `make rtl-eco` applies both to a copy of the sources in `build/rtl_eco/source` and writes the ECO's database, with no cell or wire changed. `signoff/sce_eco.toml` signs off the patched RTL on that layout with the block's limits. It proves the signed-off netlist equal to the patched RTL and holds the layout to the signed-off one in its frozen table. The block's RTL is `rtl/` with the ECO's patch applied (`doc/spec.rst`, "Coefficient index ECO").
 
 ## Building and testing
 
@@ -108,8 +112,8 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the model's self-test, checks that the generated test slices are current, runs the arithmetic unit benches, the testbench with the RTL's assertions compiled in, the four-state check, `signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on that database in both modes, and the floorplan check on it. It ends with a line of passed and failed checks. The four-state check (`make test-xcheck`) runs the RTL in Icarus Verilog through the reset windows, and through slices 0, 2, 3 and 4 of the test cases at full rate. It fails on any unknown control output after reset, on any unknown ready, valid or result bit while a result is valid, and on any result beat that differs from the model.
+It runs the model's self-test, checks that the generated test slices are current, runs the arithmetic unit benches, the testbench with the RTL's assertions compiled in, the four-state check, `signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants`, the same checks and the four-state check on the ECO's patched copy, the flow through global placement, `signoff run --early` on that database in both modes, and the floorplan check on it. It ends with a line of passed and failed checks. The four-state check (`make test-xcheck`) runs the RTL in Icarus Verilog through the reset windows and fails on any unknown control output after reset. In the ECO's copy it also runs slices 0, 2, 3 and 4 of the test cases at full rate, and fails on any unknown ready, valid or result bit while a result is valid and on any result beat that differs from the model. On the frozen RTL those slice runs fail, since 20 of each slice's 22 result beats are unknown.
 
-Other targets: `make flow` (through detailed placement, `build/sce/placed.odb`), `make stitch`, `make cts`, `make groute`, `make route`, `make eco`, `make final` (the back-end stages, each saving a database and rerun only when the content of its inputs changes), `make signoff` (the block from a clean checkout to GDS, then the whole sign-off and our own scripts on the final layout), `make handoff` (GDS, LEF, netlist, SPEF, SDC and timing models at SS and FF in `build/sce/handoff`, then `make handoff-check`, which reads them back in a fresh session and fails on a missing pin or arc and on any port where a model reads the block better than it is or more than 10 ps worse), `make views` (copies the committed views into `views/`), `make hold-buffers` (hold buffers of the final layout by endpoint class), `make synth`, `make check-floorplan`, `make signoff-early`, `make model`, `make cases`, `make picture`, and `make test-equiv` (the crossbar against the one frozen in 82046d9, wherever that one is defined; it needs the repository's history, so CI leaves it out), and `make compare-builds OTHER=folder` (every stage database of this build against another build's, as DEF, and the GDS record by record apart from its dates). `build/` may be a link to a cache folder; every result is rebuilt from the committed files. A whole rebuild to GDS took 2 hours 25 minutes on eight threads in run 15, 60 minutes of it in global route and 49 in detailed routing, and the hand-off, the sign-off and our scripts 40 minutes more. Detailed routing needs about 26 GB of memory and the ECO stage about 20 GB.
+Other targets: `make flow` (through detailed placement, `build/sce/placed.odb`), `make stitch`, `make cts`, `make groute`, `make route`, `make eco`, `make final` (the back-end stages, each saving a database and rerun only when the content of its inputs changes), `make signoff` (the block from a clean checkout to GDS, then the whole sign-off and our own scripts on the final layout), `make handoff` (GDS, LEF, netlist, SPEF, SDC and timing models at SS and FF in `build/sce/handoff`, then `make handoff-check`, which reads them back in a fresh session and fails on a missing pin or arc and on any port where a model reads the block better than it is or more than 10 ps worse), `make views` (copies the committed views into `views/`), `make hold-buffers` (hold buffers of the final layout by endpoint class), `make synth`, `make check-floorplan`, `make signoff-early`, `make model`, `make cases`, `make picture`, `make rtl-eco-source` and `make rtl-eco` (the ECO's patched copy of the sources, and its database), and `make test-equiv` (the crossbar of `rtl/` and the ECO's against the one frozen in 82046d9, wherever that one is defined; it needs the repository's history, so CI leaves it out), and `make compare-builds OTHER=folder` (every stage database of this build against another build's, as DEF, and the GDS record by record apart from its dates). `build/` may be a link to a cache folder; every result is rebuilt from the committed files. A whole rebuild to GDS took 2 hours 25 minutes on eight threads in run 15, 60 minutes of it in global route and 49 in detailed routing, and the hand-off, the sign-off and our scripts 40 minutes more. Detailed routing needs about 26 GB of memory and the ECO stage about 20 GB.
 
-Our own scripts in `make signoff` are the scan shift simulation on the final netlist (`tests/scan/run.sh`), the four-state simulation (`tests/xcheck/run.sh`), the assertion runs and the slice cycle count against the model, the floorplan check on the final layout (utilization, keep-out cells, shapes and wires, pin edges and layers, SRAM placement, scan flops, routing layers), the SLVT share (`scripts/slvt_share.tcl`), the clock report (`scripts/clock_report.tcl`, one session for each mode and corner: insertion, skew, the cfg_clk to core_clk gap, the SRAM offset band at SS, and the slew at every pin of both clock trees against the constraints' clock transition limit), and the hand-off read-back. `make signoff` builds the hand-off views first, since sign-off compares them with `views/`.
+`make signoff` runs the block's sign-off and the ECO's side by side on the same layout. Our own scripts in it are the scan shift simulation on the final netlist (`tests/scan/run.sh`), the four-state simulation (`tests/xcheck/run.sh`) and the assertion runs on `rtl/` and again on the ECO's copy, the slice cycle count against the model, the floorplan check on the final layout (utilization, keep-out cells, shapes and wires, pin edges and layers, SRAM placement, scan flops, routing layers), the SLVT share (`scripts/slvt_share.tcl`), the clock report (`scripts/clock_report.tcl`, one session for each mode and corner: insertion, skew, the cfg_clk to core_clk gap, the SRAM offset band at SS, and the slew at every pin of both clock trees against the constraints' clock transition limit), and the hand-off read-back. `make signoff` builds the hand-off views first, since sign-off compares them with `views/`.
