@@ -8,24 +8,8 @@ failed=0
 failures=""
 mkdir -p build/ci
 
-step() {
-  local name=$1
-  shift
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  echo "== $name"
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "   FAILED in $((SECONDS - start)) s, last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/   /'
-  fi
-}
-
-# Steps that run in the background, each counted once it ends
+# A check runs in the background from start and is counted by finish, so that a slow one can run
+# beside the next. step does both in turn.
 declare -A started started_at
 start() {
   local name=$1
@@ -48,6 +32,11 @@ finish() {
     echo "   FAILED in $((SECONDS - started_at[$name])) s, last lines of $log:"
     tail -n 25 "$log" | sed 's/^/   /'
   fi
+}
+
+step() {
+  start "$@"
+  finish "$1"
 }
 
 cases_current() {
