@@ -10,13 +10,18 @@ mkdir -p build/ci
 
 # A check runs in the background from start and is counted by finish, so that a slow one can run
 # beside the next. step does both in turn.
-declare -A started started_at
+declare -A started
 start() {
   local name=$1
   shift
-  "$@" > build/ci/$name.log 2>&1 &
+  {
+    local begin=$SECONDS
+    "$@" > build/ci/$name.log 2>&1
+    local status=$?
+    echo $((SECONDS - begin)) > build/ci/$name.seconds
+    exit $status
+  } &
   started[$name]=$!
-  started_at[$name]=$SECONDS
 }
 
 finish() {
@@ -25,11 +30,11 @@ finish() {
   echo "== $name"
   if wait "${started[$name]}"; then
     passed=$((passed + 1))
-    echo "   passed in $((SECONDS - started_at[$name])) s"
+    echo "   passed in $(cat build/ci/$name.seconds) s"
   else
     failed=$((failed + 1))
     failures="$failures $name"
-    echo "   FAILED in $((SECONDS - started_at[$name])) s, last lines of $log:"
+    echo "   FAILED in $(cat build/ci/$name.seconds 2>/dev/null) s, last lines of $log:"
     tail -n 25 "$log" | sed 's/^/   /'
   fi
 }
