@@ -3,7 +3,7 @@ Hesdin-SCE integration notes
 
 Each ``sce`` engine is one flat ASAP7 block of 207.954 x 218.160 um that runs at 1.125 GHz and holds eight ``fakeram_256x128`` SRAMs. These notes give what the die needs to place the block, clock it, power it and time it. The engine's ports and registers are specified in the Hesdin-SCE interface specification.
 
-Every figure below names the run that made it. Run 14 is the whole sign-off of the block rebuilt from a clean checkout, recorded in the run record Closure of slew, clock trees and hold, section Run 14. Figures marked "run 14 hand-off" come from ``make handoff`` on run 14's final layout. Release 1.1 is run 14's layout. Its release run, run 15, built it again from a clean clone and gave the same layout at every stage as DEF, the same views and the same sign-off figures, recorded in the same run record, section Release 1.1, run 15. A few comparisons were made only on run 9's layout, recorded in the run record First full pass to GDS, and say so.
+Every figure below names the run that made it. Run 14 is the whole sign-off of the block rebuilt from a clean checkout, recorded in the run record Closure of slew, clock trees and hold, section Run 14. Figures marked "run 14 hand-off" come from ``make handoff`` on run 14's final layout. Release 1.1 is run 14's layout. Its release run, run 15, built it again from a clean clone and gave the same layout at every stage as DEF, the same views and the same sign-off figures, recorded in the same run record, section Release 1.1, run 15. Run 17 built it once more, on another machine, for the coefficient index ECO, which changes no cell or wire, and gave the same views and sign-off figures (run record Coefficient index ECO, section Run 17). A few comparisons were made only on run 9's layout, recorded in the run record First full pass to GDS, and say so.
 
 Outline and pins
 ----------------
@@ -155,7 +155,7 @@ Hold slack, FF               +10.7 ps                                    run 14 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final layout into ``build/sce/handoff`` and then reads them back. Each timing view comes from an openroad session of its own at one corner, since with both corners loaded the fast view would take the slow corner's delays. ``make views`` copies the abstract, the models and the constraints into ``views/``. The GDS, the netlist and the SPEF stay in the build.
+``make handoff`` builds the views from the final layout into ``build/sce/handoff`` and then reads them back. Each timing view comes from an openroad session of its own at one corner, since with both corners loaded the fast view would take the slow corner's delays. ``make views`` copies the abstract, the models and the constraints into ``views/``. The GDS, the netlist and the SPEF stay in the build. The ECO's sign-off proved the netlist equal to the RTL with the coefficient index ECO at 31,806 of 31,826 compare points in run 17, and the other 20, bit 31 of words that hold values below p, rest on random cycles.
 
 ======================  =================================================================
 File                    View
@@ -163,7 +163,7 @@ File                    View
 ``sce.gds``             layout, with the SRAMs as empty cells of their own name
 ``sce_merge.txt``       what the die's stream-out must merge into the GDS
 ``sce.lef``             abstract
-``sce.v``               netlist of the final layout, without fill and tap cells
+``sce.v``               netlist of the final layout, without fill and tap cells, equal to the RTL with the coefficient index ECO
 ``sce.spef``            parasitics of the final layout
 ``sce_SS_late.lib``     timing model in func mode for late analysis at SS, 0.63 V, 100 C
 ``sce_SS_early.lib``    timing model in func mode for early analysis at SS

@@ -21,6 +21,8 @@ Run   RTL and flow                 Stage reached     WNS (ps)  TNS (ps)   Hold  
 13    clean rebuild, fef4464       GDS, sign-off     +16.9     0          +9.1      0         0      21,733       closure.rst
 14    clean rebuild, 41e90a3       GDS, sign-off     +21.9     0          +10.7     0         0      22,084       closure.rst
 15    release 1.1, f8344f0         GDS, release      +21.9     0          +10.7     0         0      22,084       closure.rst
+16    in-place index, 31966fa      global route      -82.2     -6,370     -         -         -      -            coefficient_index.rst
+17    clean rebuild, ECO 1796e9d   GDS, sign-off     +21.9     0          +10.7     0         0      22,084       coefficient_index.rst
 ====  ===========================  ================  ========  =========  ========  ========  =====  ===========  =============================
 
-Area is the standard cells and the eight SRAMs (11,236 um2). Run 1's RTL was a snapshot taken during integration, before the lane and fold-buffer savings that landed in 82046d9. Hold is the worst hold slack at SS with ideal clocks in runs 1 to 4, which says little before the tree is built, and the worst over SS and FF with the built trees from run 5 on. Runs 7 to 9 and 11 to 15 give the whole sign-off's figures, extracted from the final layout, with the DRC count of the sign-off's deck.
+Area is the standard cells and the eight SRAMs (11,236 um2). Run 1's RTL was a snapshot taken during integration, before the lane and fold-buffer savings that landed in 82046d9. Hold is the worst hold slack at SS with ideal clocks in runs 1 to 4, which says little before the tree is built, and the worst over SS and FF with the built trees from run 5 on. Runs 7 to 9, 11 to 15 and 17 give the whole sign-off's figures, extracted from the final layout, with the DRC count of the sign-off's deck. Run 16 was stopped during global route's hold repair, and its figures are those of that stage's setup repair as it ended.

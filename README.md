@@ -2,15 +2,15 @@
 
 Hesdin-SCE is the small-field sumcheck engine of a zero-knowledge prover die. It streams in one slice of two multilinear tables (1,024 entries each over p = 2^31 - 2^27 + 1, in Montgomery form), runs the ten local rounds of a degree-two sumcheck with the quartic extension F_p[x]/(x^4 - 11) after the first challenge, and returns each round's two values and the final folded values. It is one flat ASAP7 block, `sce`, at 1.125 GHz, with four multiplier lanes, one shared Montgomery reducer and eight 256x128 SRAMs around the operand network.
 
-![Final layout of release 1.1 (runs 14 and 15): SRAM pairs in the corners, lanes red, crossbar and fold buffer orange, reducer and sum tree blue, sequencer purple, bank registers brown in the channels, stream unpacker green, AXI4-Lite registers pink, other logic grey, keep-out yellow](doc/layout.png)
+![Final layout of release 1.1 (runs 14, 15 and 17): SRAM pairs in the corners, lanes red, crossbar and fold buffer orange, reducer and sum tree blue, sequencer purple, bank registers brown in the channels, stream unpacker green, AXI4-Lite registers pink, other logic grey, keep-out yellow](doc/layout.png)
 
-The picture shows the cells of the final layout of release 1.1 (`make picture PICTURE_DB=build/sce/final.odb`), with registers coloured by unit and the logic between them grey. Release 1.1 is commit f8344f0. Its release run, run 15, rebuilt the block from a clean clone of that commit with an empty build folder and gave **SIGNOFF PASS** at `sce` with 30 checks passed, and then **PASS** from `signoff run signoff/sce.toml --release`. Every one of our own scripts passed. Run 15's layout is the same as run 14's at every stage, as DEF, and its views equal the committed ones (`runs/closure.rst`, "Release 1.1, run 15").
+The picture shows the cells of the final layout of release 1.1 (`make picture PICTURE_DB=build/sce/final.odb`), with registers coloured by unit and the logic between them grey. The block's RTL is the frozen RTL in `rtl/` with the coefficient index ECO applied, which changes no cell or wire of that layout (see "Coefficient index ECO" below). Run 17 rebuilt the layout from a clean clone with an empty build folder and gave **SIGNOFF PASS** at `sce` with 30 checks passed, and the ECO's own sign-off, `signoff/sce_eco.toml`, gave **SIGNOFF PASS** at `sce_eco` with 30 checks passed, its frozen and rtl checks among them. That run wrote the ECO's rows of `runs/signoff.csv`, so its record check had nothing to compare. Every one of our own scripts passed, on `rtl/` and on the ECO's copy (`runs/coefficient_index.rst`). Release 1.1's release run, run 15, gave the same layout and figures (`runs/closure.rst`, "Release 1.1, run 15").
 
 ## Targets and results
 
-Every figure below comes from run 15, the release run of release 1.1 (`runs/closure.rst`, "Release 1.1, run 15"), and run 14 gave the same. The block has one level, so its own sign-off timing is its flat timing. The SRAM's timing view is typical-only, so every timing, power and drop figure that includes an SRAM is an estimate on that view.
+Every figure below comes from run 17 (`runs/coefficient_index.rst`), and runs 14 and 15 gave the same. The block has one level, so its own sign-off timing is its flat timing. The SRAM's timing view is typical-only, so every timing, power and drop figure that includes an SRAM is an estimate on that view.
 
-| Target | Limit | Measured in run 15 |
+| Target | Limit | Measured in run 17 |
 |---|---|---|
 | core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps | 0.8889 ns, slack >= 0 | +21.9 ps, TNS 0; TT +134.1 ps, FF +188.5 ps |
 | cfg_clk (core_clk / 2) setup, 50 ps | 1.7778 ns | met, inside the SS figure above |
@@ -34,15 +34,15 @@ Every figure below comes from run 15, the release run of release 1.1 (`runs/clos
 
 The requirements estimate about 50,000 placed cells. Two lanes would come nearer that, but they miss the 11,000-cycle limit (`runs/first_synthesis.rst`), so the block keeps four lanes and synthesizes to 65,491 cells. The specification plans about 73,000 placed cells with scan, clock trees and hold repair. Runs 14 and 15 placed 78,375, because global route now repairs hold 20 ps inside the limit and added about 4,900 hold buffers, most of them on scan paths.
 
-Of our own scripts, the scan shift (17 of 17), the four-state reset (56 of 56), the assertions (10 of 10), the slice cycle count, the floorplan check (12 of 12), the SLVT share, the hand-off read-back with its per-port model check, and the clock report at all six modes and corners passed on run 15's layout.
+Of our own scripts, the scan shift (17 of 17), the four-state reset on `rtl/` (56 of 56), the four-state reset and slice runs on the ECO's copy (64 of 64), the assertions on both (10 of 10 each), the slice cycle count, the floorplan check (12 of 12), the SLVT share, the hand-off read-back with its per-port model check, and the clock report at all six modes and corners passed on run 17's layout.
 
 ## Release 1.1
 
-Release 1.1 is commit f8344f0, and its release run is run 15. The commit holds run 14's views and `runs/signoff.csv`, made by the same flow. In one clean clone of it, placed beside a checkout that holds the locked limits, with an empty build folder and nothing copied or pulled in during the run, `make signoff` gave SIGNOFF PASS (30 passed, `rebuilt` and `record` included) and every own script passed, and `signoff run signoff/sce.toml --release` then gave PASS. `make signoff` took 3 hours 5 minutes on this machine. `make compare-builds OTHER=folder` found run 15 equal to run 14 at all 14 stage databases, as DEF, and in its GDS record by record apart from the dates. Both runs were made on the same machine, and no other machine has been compared. The commits after f8344f0 add the record of run 15 and the GDS step of the build comparison, and change no file that the build or the sign-off reads.
+Release 1.1 is commit f8344f0, and its release run is run 15. The commit holds run 14's views and `runs/signoff.csv`, made by the same flow. In one clean clone of it, placed beside a checkout that holds the locked limits, with an empty build folder and nothing copied or pulled in during the run, `make signoff` gave SIGNOFF PASS (30 passed, `rebuilt` and `record` included) and every own script passed, and `signoff run signoff/sce.toml --release` then gave PASS. `make signoff` took 3 hours 5 minutes. `make compare-builds OTHER=folder` found run 15 equal to run 14 at all 14 stage databases, as DEF, and in its GDS record by record apart from the dates. Both runs were made on one machine. The commits after f8344f0 change no input of a layout stage. They add the coefficient index ECO with its own sign-off, the four-state slice runs and corrections to the documents, and run 17 rebuilt release 1.1's layout from them on another machine, with every view byte for byte the same.
 
 ## Hand-off views
 
-The release contains the RTL and testbench, the constraints of both modes, the flow from synthesis to GDS with its ECO stage, the sign-off configuration, and the hand-off views below, which in `views/` are those of release 1.1, written by run 14 and written again, byte for byte the same, by run 15. `make signoff` builds the block and runs the whole sign-off, and `make handoff` writes every view from the final layout into `build/sce/handoff`, calibrates the timing models against the layout port by port and reads everything back (`make handoff-check`). `make views` copies the committed views into `views/`. `doc/integration.rst` gives what the die needs to place, clock, power and time the block.
+The release contains the RTL and testbench, the constraints of both modes, the flow from synthesis to GDS with its ECO stage, the sign-off configuration, and the hand-off views below, which in `views/` are those of release 1.1, written by run 14 and written again, byte for byte the same, by runs 15 and 17. The RTL handed over is `rtl/` with `eco/coefficient_index.patch` applied (`make rtl-eco-source` writes it to `build/rtl_eco/source/rtl`), and the ECO's sign-off proved the netlist of the final layout equal to it, at all but 20 of 31,826 compare points, which rest on random cycles (`runs/coefficient_index.rst`). `make signoff` builds the block and runs the whole sign-off, and `make handoff` writes every view from the final layout into `build/sce/handoff`, calibrates the timing models against the layout port by port and reads everything back (`make handoff-check`). `make views` copies the committed views into `views/`. `doc/integration.rst` gives what the die needs to place, clock, power and time the block.
 
 | View | File | Where |
 |---|---|---|
@@ -61,20 +61,23 @@ Release 1.0 is run 11's layout, built from commit 3484d32, whose views that comm
 
 - Global route's hold repair at a 20 ps margin took most of that stage's 60 minutes in run 15 and added about 4,900 hold buffers, most of them on scan paths that were safe after routing. A margin by class of path could save most of them and most of that time.
 - The ECO's re-route session still does not space its wires from the held ones by the corner rule. Runs 14 and 15 needed no re-route, but in run 13 the check after it found 14 such pairs and the spacing rounds needed seven attempts. The stage now has twelve, and says that violations stay if they run out, and sign-off would then fail on them.
-- The databases of two equal runs differ in their bytes from global route on, though not in their DEF, their route guides or their pins' access points. We have not found what the bytes hold. Runs have been compared on one machine only.
+- The databases of two equal runs differ in their bytes from global route on, though not in their DEF, their route guides or their pins' access points. We have not found what the bytes hold. Run 17, on another machine of the same kind, gave byte-identical views and the same sign-off figures, but no build of the earlier machine was left to compare its databases with.
 - Setup at SS holds by 21.9 ps. The fold difference into the lanes' multiplicand registers and the fold buffer's entry registers are the worst paths.
+- Synthesis maps the flattened block in one ABC pass, so an RTL change anywhere moves the mapping everywhere. Made in place, the one-line coefficient index mend cost about 70 ps on the fold difference and missed setup by 82 ps at global route (run 16). The 21.9 ps rest on the present netlist, and the next RTL change needs a plan for that path, such as a crossbar synthesized on its own or a register stage on the fold difference.
 - Global route left 32 pins within its 30% slew margin in runs 14 and 15, the worst at 242.2 ps against the 224 ps target, on lane 2's scan enable. None of them ended over the 320 ps limit after routing (worst 272 ps).
 - Repair in the ECO stage left three nets with their pins unchanged and no wire in run 12, and we did not find which step did it. The stage now routes such nets again and fails if any net of two pins or more is left without a wire.
 - The ECO's re-route session needs a special keep-out net to stay below M8. Neither `set_routing_layers` nor obstructions made after pin access kept the router off M8.
 - The timing models are calibrated for the neighbours that `sce.func.sdc` assumes, a BUFx4 on every input and 4 fF on every output. With other drivers or loads the die should check them again.
 - Seven mutants survive (three of the 30, four of the 20 in control logic). None of them shows at the ports under legal inputs, as the table under "Mutant survivors" argues one by one, so no bench can catch them.
 - The SRAM has no layout in the platform, so it is an empty cell in the GDS.
+- The four-state slice runs cover slices 0, 2, 3 and 4 at full rate with the result port always ready. Stream stalls, result back-pressure and early challenges run only in the two-state bench.
+- The kit's SRAM model ORs each write into the old word, so a fresh word keeps X wherever the new data is 0. The four-state check builds its simulation with a copy whose write is plain.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/spec.rst` | the specification: arithmetic, formats, schedule, banks, operand network, units, clocks and clock trees, resets, modes, floorplan, power grid, port budgets, RTL freeze |
+| `doc/spec.rst` | the specification: arithmetic, formats, schedule, banks, operand network, units, clocks and clock trees, resets, modes, floorplan, power grid, port budgets, RTL freeze, coefficient index ECO |
 | `doc/interface.rst` | every port and register, handshakes, counter timing, and the outcome wherever requests meet |
 | `doc/integration.rst` | what the die provides: clock phase and skew, divider bypass in shift, reset neighbours, power hand-off, keep-out, and the hand-off views |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
