@@ -101,6 +101,11 @@ Every hand-off view that ``views/`` keeps (the abstract, the four timing models 
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS sce_eco: 30 passed; not applicable: antenna, levels, faults, record
 
+A second ECO sign-off on the same build (``signoff run signoff/sce_eco.toml -j 7 --out build/signoff/sce_eco_record``, 26 minutes) then compared its figures with those rows::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sce_eco: 31 passed; not applicable: antenna, levels, faults
+
 The ECO's rtl check proved the signed-off netlist equal to the patched RTL at 31,806 of its 31,826 compare points. The 20 that rest on random cycles are bit 31 of sixteen fold buffer words and of the four challenge register words, all of which hold values below p. The lanes' multiplier registers, which take the patched select, are among the proved points, and the block's own rtl check left the same 20 points. Its frozen check gave 0 cells added, removed, resized or moved and 0 nets rerouted. Both sign-offs read the same figures: setup +21.9 ps and hold +10.7 ps, power 87.66 mW, 65,491 synthesized cells.
 
 Our scripts all passed (``failed: none``, 13 passed): the hand-off read-back with its model check and its two reads that must fail, the ECO's database, the scan shift (17 of 17), the four-state reset runs on ``rtl/`` (56 of 56), the four-state reset and slice runs on the ECO's copy (64 of 64), the assertion runs on both (10 of 10 each), slice cycles 9,681, the floorplan check (12 of 12), the SLVT share (6.91%) and the clock report at all six modes and corners.

@@ -4,7 +4,7 @@ Hesdin-SCE is the small-field sumcheck engine of a zero-knowledge prover die. It
 
 ![Final layout of release 1.1 (runs 14, 15 and 17): SRAM pairs in the corners, lanes red, crossbar and fold buffer orange, reducer and sum tree blue, sequencer purple, bank registers brown in the channels, stream unpacker green, AXI4-Lite registers pink, other logic grey, keep-out yellow](doc/layout.png)
 
-The picture shows the cells of the final layout of release 1.1 (`make picture PICTURE_DB=build/sce/final.odb`), with registers coloured by unit and the logic between them grey. The block's RTL is the frozen RTL in `rtl/` with the coefficient index ECO applied, which changes no cell or wire of that layout (see "Coefficient index ECO" below). Run 17 rebuilt the layout from a clean clone with an empty build folder and gave **SIGNOFF PASS** at `sce` with 30 checks passed, and the ECO's own sign-off, `signoff/sce_eco.toml`, gave **SIGNOFF PASS** at `sce_eco` with 30 checks passed, its frozen and rtl checks among them. That run wrote the ECO's rows of `runs/signoff.csv`, so its record check had nothing to compare. Every one of our own scripts passed, on `rtl/` and on the ECO's copy (`runs/coefficient_index.rst`). Release 1.1's release run, run 15, gave the same layout and figures (`runs/closure.rst`, "Release 1.1, run 15").
+The picture shows the cells of the final layout of release 1.1 (`make picture PICTURE_DB=build/sce/final.odb`), with registers coloured by unit and the logic between them grey. The block's RTL is the frozen RTL in `rtl/` with the coefficient index ECO applied, which changes no cell or wire of that layout (see "Coefficient index ECO" below). Run 17 rebuilt the layout from a clean clone with an empty build folder and gave **SIGNOFF PASS** at `sce` with 30 checks passed, and the ECO's own sign-off, `signoff/sce_eco.toml`, gave **SIGNOFF PASS** at `sce_eco` with 30 checks passed, its frozen and rtl checks among them. That run wrote the ECO's rows of `runs/signoff.csv`, and a second ECO sign-off on the same build then gave **SIGNOFF PASS** at `sce_eco` with 31 checks passed, its record among them. Every one of our own scripts passed, on `rtl/` and on the ECO's copy (`runs/coefficient_index.rst`). Release 1.1's release run, run 15, gave the same layout and figures (`runs/closure.rst`, "Release 1.1, run 15").
 
 ## Targets and results
 
