@@ -1,7 +1,7 @@
 Coefficient index ECO
 =====================
 
-A four-state simulation of whole slices showed that every result after round 1 left the block unknown. The cause was one select in the crossbar. Run 16 took the mend through the whole flow in place and lost about 80 ps of setup on an unrelated path, so it was stopped at global route. The mend is now an ECO on the signed-off layout, and run 17 rebuilt that layout from a clean clone and signed off both the block and the ECO.
+A four-state simulation of whole slices showed that every result after round 1 left the block unknown. The cause was one select in the crossbar. Run 16 took the mend through the whole flow in place and missed setup by 82 ps at global route on an unrelated path, so it was stopped there. The mend is now an ECO on the signed-off layout, and run 17 rebuilt that layout from a clean clone and signed off both the block and the ECO.
 
 The fault
 ---------
@@ -35,8 +35,9 @@ ABC maps the flattened block in one pass, and the one-line change moved its choi
 The tree stage read setup -62.1 ps at SS on its placement estimate, on ``u_sequencer.extension_mode[0]`` to ``g_lane[2].u_lane.multiplicand[31]``, with the launching register clocked at 392.3 ps and the capturing one at 328.9 ps. Global route's repair then ended::
 
        Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
-        0*    |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -86.969 |    -9724.2 |   -15558.7 |   1103 | g_lane\[2\].u_lane.multiplicand\[
-      final   |       0 |    1593 |      113 |      5 |   203 |    +0.1% |  -82.161 |    -2069.5 |    -6369.7 |    141 | g_lane\[2\].u_lane.multiplicand\[
+              | Buffers |  Gates  | Buffers  |  Gates | Swaps |          |          |            |            | Endpts | St/EnPt
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -86.969 |    -9724.2 |   -15558.7 |   1103 | g_lane\[2\].u_lane.multiplicand\[
+        final |       0 |    1593 |      113 |      5 |   203 |    +0.1% |  -82.161 |    -2069.5 |    -6369.7 |    141 | g_lane\[2\].u_lane.multiplicand\[
     [WARNING RSZ-0062] Unable to repair all setup violations.
 
 Every cell on that path was already SLVT, so we stopped run 16 during global route's hold repair.
